@@ -1,0 +1,93 @@
+Whetstone-EVB design review
+===========================
+
+The plan was reviewed against the requirements by working concrete cases through
+it. Rows R1 to R9 come from the first round on the first plan, and rows S1 to S6
+from a second reading of the plan. Each row gives the failing case, its severity,
+the fix that went into the specification and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A window controller at the top could not see band 0's presence in time, so an isolated hit in band 0 was never merged and mixed events took the wrong band index.
+     - high
+     - No controller at the top. Each chain result carries a start bit and the top frames events from the chain.
+     - ``latency`` (isolated events in each band), ``skew`` (events starting in different bands one cycle apart)
+   * - R2
+     - Merging each arriving list into a running K earliest is a one-cycle loop of three compare levels (10.7 ns at ss against 10.3 ns available), and a sorter at three levels per cycle left 0.4 ns for wiring.
+     - high
+     - Band sorter at two compare levels per cycle with carry-lookahead comparators, top merge as a pipelined tree, first record row without merge.
+     - placed timing of both levels at ss with scan, clock gates, OCV and uncertainty; ``latency``
+   * - R3
+     - The east SRAM column's west-edge pins faced the west column with no gap, and the array had 7 um to spare.
+     - medium
+     - A 60 um channel between the columns, fed from the strip; die about 3,860 x 965 um.
+     - floorplan check (macro spacing, pin access); top global route with no overflow
+   * - R4
+     - Toggle crossings gave parity-dependent outcomes for a single-domain reset.
+     - high
+     - Toggle detectors always take the synchronized value, a ring-in-reset flag blocks copies and acknowledges, an unrequested acknowledge is ignored.
+     - ``core_reset`` and ``ring_reset`` (after one and after two updates, during a capture)
+   * - R5
+     - A local coarse counter cleared by core reset lost the front ends' time base, so every hit failed the check after a core reset.
+     - medium
+     - The reference is the coarse count of the lowest-numbered hitting pixel in the opening cycle, carried on the presence bus.
+     - ``wrap`` (core reset alone in mid-traffic, then continuing timestamps, and a wrap)
+   * - R6
+     - Spacing counted between openings only, so W from 8 to 1 put two closes 3 cycles apart and the chain overwrote band 0's result.
+     - medium
+     - Openings and closes each at least 10 cycles apart; a new W applies at the next opening.
+     - ``window`` (W from 8 to 1 and back under full traffic)
+   * - R7
+     - The south channel at band 1 carries about 47 horizontal nets, and 30 um gave about 35 usable met3 tracks.
+     - medium
+     - A 45 um south channel, track count checked at the first floorplan.
+     - floorplan check (south channel tracks); top global route
+   * - R8
+     - With one capture register, reads locked into the write frame and a backlog never drained.
+     - medium
+     - Two holding rows at the readout, so a read uses any free port cycle.
+     - ``backpressure`` (long pause, drops, drain to zero)
+   * - R9
+     - The SRAM Liberty limits addr0 and wmask0 to a 0.04 ns slew, which a shared buffer misses by far.
+     - medium
+     - A strong driver against each of the 52 pins, with its own pre-driver, kept out of repair.
+     - slew report on the SRAM pins at every corner after routing
+   * - S1
+     - A ring reset 15 ns after an update cleared the held data before the core's copy, which then copied cleared data, and a toggle falling on reset could race the flag.
+     - high
+     - The ring-in-reset flag sets at once in the core, and the held data and toggles are cleared two ring clock edges later.
+     - ``ring_reset`` (reset just after an update)
+   * - S2
+     - A core reset during a capture gave no acknowledge on the first capture and a false one on the second, depending on parity.
+     - high
+     - Acknowledge and snapshot have no reset. The first cycle after a core reset takes a fresh snapshot and sets the acknowledge to the synchronized request; the ring completes on equal levels.
+     - ``core_reset`` (reset during a capture at both parities)
+   * - S3
+     - A core reset in mid-record left the receiver four words out of place for every later record.
+     - medium
+     - A registered ``evt_first`` output with word 0, held under back-pressure; after a core reset the next word is a word 0.
+     - ``core_reset`` (reset in mid-record)
+   * - S4
+     - Each band synchronized its own update toggle, so an update near the end of a core reset could configure some bands and not others.
+     - medium
+     - One synchronizer at the top; a single copy strobe on the configuration bus beside ``core_reset``.
+     - ``core_reset`` (update near the end of reset); crossing check of the band (no synchronizer inside)
+   * - S5
+     - The outcome of a window whose hits are all rejected was undefined.
+     - medium
+     - An event with hit count zero writes no record, takes no sequence number and counts as rejected.
+     - ``model_isolation``, ``adjacency``
+   * - S6
+     - The check did not say whether hits earlier than the reference pass, so the earliest photons could be lost.
+     - medium
+     - A two-sided check, from -N to +N ticks around the reference.
+     - ``adjacency`` (a hit 6 ticks before the reference); model test of the same case

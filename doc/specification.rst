@@ -1,0 +1,452 @@
+Whetstone-EVB specification
+===========================
+
+Whetstone-EVB is the event builder of a 64-channel SiPM PET readout chip. It
+takes one registered hit per pixel per core cycle from the 8x8 tile's front ends,
+groups hits that fall in one coincidence window into an event, keeps the
+earliest first-photon timestamps, sums the energies by row and column, and
+writes a 288-bit record into an event buffer of four SRAMs. Records leave for the
+serializer as nine 32-bit words on a valid/ready port. The block runs at 80 MHz
+(12.5 ns) in sky130hd and sustains one event every 10 cycles while every pixel
+hits every cycle.
+
+The design has two levels. The band partition ``evb_band`` serves two pixel rows
+(16 pixels) and is placed four times as ``u_band0`` to ``u_band3`` from west to
+east. The top ``evb_top`` merges the bands' results, formats and buffers the
+records and holds the top segment of the configuration ring. Ports and ring
+registers are listed in the interface description (Whetstone-EVB interface).
+
+Pixels and time
+---------------
+
+Pixel ``p`` is ``8 * row + column``. Band ``k`` holds tile rows ``2k`` and
+``2k + 1``, so its local pixel ``i`` (0 to 15) is tile pixel ``16k + i``. Local
+row 0 of band ``k`` is tile row ``2k``.
+
+A timestamp has 18 bits: a 10-bit coarse count in bits 17 to 8 and an 8-bit fine
+count in bits 7 to 0. One fine tick is 1/256 of a coarse tick. Timestamps wrap
+every 2^18 fine ticks. Every comparison in the design is a modular difference
+``d = (a - b) mod 2^18`` read as an 18-bit two's-complement number, which is
+correct while the two times are less than 2^17 ticks apart.
+
+* ``a`` is earlier than ``b`` when ``d`` is negative (bit 17 set).
+* Between equal times, the lower pixel number is earlier.
+* A valid candidate is always earlier than an invalid one.
+
+Configuration
+-------------
+
+The core uses five configuration items. Each has a default that a core reset
+restores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bits
+     - default
+     - meaning
+   * - window length code
+     - 3
+     - 3
+     - window length ``W`` is the code plus 1 (1 to 8 cycles)
+   * - window ticks
+     - 12
+     - 1024
+     - half-width ``N`` of the coincidence-window check, in fine ticks
+   * - isolation reject
+     - 1
+     - 0
+     - a hit counts only if one of its eight neighbours also passed the check
+   * - trim (per pixel)
+     - 8, signed
+     - 0
+     - offset added to the pixel's timestamp, in fine ticks
+   * - enable (per pixel)
+     - 1
+     - 1
+     - a disabled pixel's hits are ignored everywhere
+
+Band pipeline
+-------------
+
+We count core cycles at the band ports. A hit that stands on the ports in cycle
+``p`` is captured by the input register at the edge that ends cycle ``p``. Its
+age is 0 in cycle ``p + 1`` and rises by one each cycle.
+
+Input and presence
+~~~~~~~~~~~~~~~~~~
+
+The input register captures ``hit_valid``, ``hit_time`` and ``hit_energy`` of all
+16 pixels. A hit counts only when its pixel is enabled. The trimmed time is
+``(hit_time + trim) mod 2^18`` with the trim sign-extended. Hits are then delayed
+to an age of exactly 3.
+
+From the input register the band forms its presence word of 11 bits: bit 0 is
+set when any enabled pixel hit, and bits 10 to 1 hold the untrimmed coarse count
+of the lowest-numbered enabled pixel that hit (zero when none hit).
+
+The presence buses carry three slots of 11 bits in each direction. Slot ``j`` of
+``presence_east_out`` holds the word of the band ``j`` places to the west,
+including this band as ``j = 0``, at an age of ``j + 1``. In band ``k``:
+
+* ``presence_east_out`` slot 0 is the band's own word, registered (age 1);
+* slot 1 is the registered ``presence_west_in`` slot 0 (age 2);
+* slot 2 is the registered ``presence_west_in`` slot 1 (age 3).
+
+``presence_west_out`` mirrors this with ``presence_east_in``. Inputs at the ends
+of the row are tied to zero at the top. Each band then delays every word to age 3:
+its own word by 3 registers, west and east slot 0 by 2, slot 1 by 1 and slot 2
+not at all. All four bands therefore see the same seven words for the same
+cycle of hits, in the order west slot 2, west slot 1, west slot 0, own, east
+slot 0, east slot 1, east slot 2, which is the order of band numbers. No band
+needs to know its own index.
+
+Window controller
+~~~~~~~~~~~~~~~~~
+
+The window controller ``evb_window`` is identical in every band and sees the
+same inputs, so all four make the same decisions in the same cycle. It works in
+controller cycles: cycle ``t`` is the cycle in which hits of age 3 stand at the
+slots, so port cycle ``p`` is controller cycle ``p + 4``.
+
+* The tile is hit in cycle ``t`` when any of the seven aligned presence words has
+  bit 0 set.
+* A window opens in cycle ``t`` when the tile is hit, no window is open, ``t`` is at
+  least 10 cycles after the previous opening, and the close that this window
+  would have, ``t + W - 1``, is at least 10 cycles after the previous close. ``W``
+  is read from the configuration in the opening cycle and held for the window.
+* The window holds cycles ``t`` to ``t + W - 1``. The last of them is the close
+  cycle. With ``W = 1`` the opening cycle is also the close cycle.
+* The window reference is the coarse count of the first aligned word with bit 0
+  set, in band order, in the opening cycle.
+* After a core reset the first hit of the tile opens a window.
+
+Openings and closes are therefore at least 10 cycles apart for every sequence of
+``W`` values, and a new ``W`` takes effect at the next opening. A hit that stands
+at the slots in a cycle outside every window is discarded and counted.
+
+Slots and snapshot
+~~~~~~~~~~~~~~~~~~
+
+``evb_slots`` keeps the first hit of each pixel in the window (valid, trimmed
+time, energy). Later hits of the same pixel in the same window are dropped
+without a count. At the edge that ends the close cycle, the snapshot register
+takes the slots merged with the hits of the close cycle, and the slots are
+cleared. The window reference goes with the snapshot.
+
+Check and adjacency
+~~~~~~~~~~~~~~~~~~~
+
+``evb_window_check`` passes a snapshot hit when the modular difference between
+its trimmed time and ``reference * 256`` lies from ``-N`` to ``+N`` inclusive. The
+check flags are registered, and the band sends its local row 0 flags on
+``adjacent_west_out`` and its local row 1 flags on ``adjacent_east_out`` from the
+same registers. Bit ``c`` of each bus is column ``c``.
+
+``evb_adjacency`` forms the qualified hits in the next cycle. A pixel qualifies
+when it passed the check and, if isolation reject is set, at least one of its
+eight neighbours in the tile passed too. Neighbours in the adjacent bands come
+from ``adjacent_west_in`` (the west band's local row 1) and ``adjacent_east_in``
+(the east band's local row 0). Outside the tile there are no neighbours.
+
+Sums and sorter
+~~~~~~~~~~~~~~~
+
+From the qualified hits, ``evb_band_sums`` forms two row sums (13 bits each),
+eight partial column sums (11 bits, local rows 0 and 1 of one column) and the hit
+count (5 bits, 0 to 16). The sorter ``evb_sorter`` keeps the ``K`` earliest
+qualified hits (``K = CANDIDATES``, 3 to 6) in ascending order, each as valid,
+local pixel number and trimmed time. Unused places have valid 0 and zero time and
+pixel.
+
+The sorter is a compare-exchange network at two compare levels per cycle and
+takes 5 cycles for every ``K`` from 3 to 6. For ``K`` up to 4 it sorts four groups
+of four and merges twice, keeping ``K`` (9 levels). For ``K`` of 5 or 6 it sorts two
+groups of eight and merges once (10 levels). Comparators are carry-lookahead.
+
+Result and chain
+~~~~~~~~~~~~~~~~
+
+The band result has ``RESULT_BITS = 128 + 23K`` bits (220 for ``K = 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - start
+   * - 8 to 1
+     - discarded hits since the previous result, saturating at 255
+   * - 13 to 9
+     - hit count
+   * - 26 to 14, 39 to 27
+     - row sums of local rows 0 and 1
+   * - ``40 + 11c`` upwards, 11 bits
+     - partial column sum of column ``c``
+   * - ``128 + 23j`` upwards, 23 bits
+     - candidate ``j``: valid (bit 0), local pixel (bits 4 to 1), time (bits 22 to 5)
+
+All bands load their results into their chain stations in the same cycle with
+the start bit set. In every other cycle a station takes ``result_in``, which is
+the west neighbour's ``result_out``. Band 0's ``result_in`` is tied to zero, so
+the top receives band 3, 2, 1 and 0 on four consecutive cycles, the first with
+start set, followed by zeros.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+Let ``L`` be the last port cycle of a window. The edges that end these cycles
+carry the event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge at the end of port cycle
+     - register
+   * - ``L``
+     - input register (age 0)
+   * - ``L + 1`` to ``L + 3``
+     - trim register and alignment (ages 1 to 3)
+   * - ``L + 4``
+     - snapshot
+   * - ``L + 5``
+     - check flags
+   * - ``L + 6``
+     - qualified hits
+   * - ``L + 7`` to ``L + 11``
+     - sorter stages, sums in parallel
+   * - ``L + 12``
+     - chain stations load
+   * - ``L + 13`` to ``L + 15``
+     - band 0's result in the stations of bands 1, 2 and 3
+   * - ``L + 16``
+     - band 0's result in the top's chain register
+   * - ``L + 17``
+     - first record row formatted
+   * - ``L + 18``
+     - first record row written into the SRAMs
+
+Top
+---
+
+Framing and sums
+~~~~~~~~~~~~~~~~
+
+The top registers ``result_out`` of band 3 every cycle. A beat with start set
+begins an event, and the next three beats are bands 2, 1 and 0. The top adds
+the hit counts (7 bits) and the discarded counts, completes the column sums (13
+bits), collects the eight row sums and forms the total energy (16 bits) as the
+sum of the row sums.
+
+An event whose hit count is zero writes no record, takes no sequence number and
+is counted as rejected. Such events are common with isolation reject set.
+
+Merge and event time
+~~~~~~~~~~~~~~~~~~~~
+
+``evb_merge`` adds ``16k`` to the local pixel numbers of band ``k`` and merges the
+four sorted lists into the ``K`` earliest by a pipelined tree: bands 3 and 2, then
+bands 1 and 0, then the two results. No feedback loop holds more than one
+compare level. Ties go to the lower tile pixel number.
+
+``evb_event_time`` averages the ``n`` valid candidates among the ``K`` earliest.
+With ``t0`` the earliest and ``S`` the sum of ``(t_i - t0) mod 2^18`` over the
+valid candidates, the event time is
+``(t0 + floor((S + floor(n / 2)) / n)) mod 2^18``. Halves round up.
+
+Record
+~~~~~~
+
+The record has 288 bits in nine words and is stored as three 128-bit rows. Word
+``w`` is bits ``32(w mod 4) + 31`` to ``32(w mod 4)`` of row ``floor(w / 4)``.
+Word 0 is sent first. Row 2 carries only word 8, and its other bits are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - bits
+     - field
+   * - 0
+     - 9 to 0
+     - sequence number
+   * - 0
+     - 16 to 10
+     - hit count (1 to 64)
+   * - 0
+     - 23 to 17
+     - flags: bit 17 events were dropped since the previous record, bit 18 isolation reject was set, bits 23 to 19 zero
+   * - 0
+     - ``24 + 13r`` upwards, 13 bits
+     - row sum of tile row ``r`` (0 to 7)
+   * - 1
+     - ``13c`` upwards, 13 bits
+     - column sum of column ``c`` (0 to 7)
+   * - 1
+     - 119 to 104
+     - total energy
+   * - 1
+     - 127 to 120
+     - zero
+   * - 2
+     - 17 to 0
+     - event time
+   * - 2
+     - 23 to 18
+     - first pixel (tile number of the earliest candidate)
+   * - 2
+     - 26 to 24
+     - candidates used (valid candidates among the ``K`` earliest)
+   * - 2
+     - 127 to 27
+     - zero
+
+Row 0 needs no merge, so it is written as soon as band 0's result has arrived.
+Rows 1 and 2 follow at fixed delays.
+
+The sequence number starts at 0 after a core reset and rises by one for every
+event with a non-zero hit count, written or dropped, so the receiver sees a gap
+where events were dropped.
+
+Event buffer
+~~~~~~~~~~~~
+
+``evb_sram`` joins four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros as one
+store of 512 rows of 128 bits. Macro ``m`` holds bits ``32m + 31`` to ``32m``.
+Only port 0 is used. Event ``e`` (0 to 169) occupies rows ``3e``, ``3e + 1`` and
+``3e + 2``, so the buffer holds 170 events.
+
+* The occupancy counts events whose first row has been written and whose last row
+  has not yet been read out of the SRAMs.
+* When an event's first row is due and the occupancy is 170, the whole event is
+  dropped, the drop counter rises and the next written record carries the drop
+  flag.
+* An event is read only after its last row is written. Records are read in order.
+* Writes take port 0 in their cycle. A read waits for a cycle without a write, so
+  a read and a write never meet on the port.
+
+Readout
+~~~~~~~
+
+The SRAMs give read data after the falling edge, so ``dout0`` is captured at the
+next rising edge by registers placed at the pins. The readout has two rows of
+holding registers behind the capture register, so a read can use any free port
+cycle ahead of the word select. The output register drives ``evt_data``,
+``evt_valid`` and ``evt_first``. A word is transferred at a rising edge where
+``evt_valid`` and ``evt_ready`` are both high. While ``evt_valid`` is high and
+``evt_ready`` low, all three outputs hold. ``evt_first`` is high with word 0 of
+every record.
+
+With an empty buffer and ``evt_ready`` high, word 0 of a record is on
+``evt_data`` with ``evt_valid`` high a fixed time after its first row is written.
+This write-to-port delay is stated in the interface description, and the latency
+measurement subtracts it.
+
+Latency
+-------
+
+The latency of an event is counted from the first port cycle whose hits no longer
+belong to its window (``L + 1``) to the edge that writes its first row. By the
+table above it is 17 cycles for every band, against a bound of 20.
+
+Configuration ring
+------------------
+
+The ring runs on ``ring_clk`` (50 ns) from ``ring_din`` through the segments of
+bands 0 to 3 and the top segment to ``ring_dout``. Each segment has a shift
+register and held registers. On a rising ``ring_clk`` edge, with the ring out of
+reset:
+
+* ``ring_update`` copies each segment's shift register into its held registers and
+  flips the top's update toggle;
+* otherwise ``ring_capture`` loads each shift register from the held registers and
+  flips the top's capture request toggle;
+* otherwise ``ring_shift`` moves every shift register one bit toward ``ring_dout``.
+
+The layout of each segment is in the interface description.
+
+Crossings into the core
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration crosses as held data. The top synchronizes its update toggle once.
+Each cycle the core compares the synchronized toggle with the value it saw in
+the cycle before and always takes the new value. A difference gives a copy strobe
+unless the core or the ring is in reset. The strobe loads the top's core copies
+of the global items and is sent to every band on ``config_copy``, where it loads
+the trims and enables. The global items travel on the registered configuration
+bus. All bands therefore change their configuration in the same cycle.
+
+Status crosses back as a snapshot. A capture flips the request toggle. When the
+synchronized request differs from the core's acknowledge toggle, the core loads
+the status snapshot and sets the acknowledge to the synchronized request in the
+same cycle. The ring side completes a capture when its synchronized acknowledge
+equals its request while the capture is pending: it loads the snapshot into the
+status fields of the top's shift register and sets the status valid bit. An
+acknowledge that matches with no capture pending is ignored.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low and
+asynchronous at the pins.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is synchronized once at the top. ``core_reset`` is registered and sent
+to every band, which registers it again before use; the top delays its own copy
+by the same register. A core reset clears the window controllers, slots and
+pipelines, the chain, the event buffer (records in it are lost), the readout,
+the sequence number and the status counters, and returns the core's
+configuration copies to their defaults.
+
+* The ring's held data is not touched. The toggle detectors keep following the
+  synchronized toggle, so no copy follows the reset; the defaults stay until the
+  next ``ring_update``.
+* The acknowledge toggle and the snapshot have no reset. In the first cycle after a
+  core reset the core takes a fresh snapshot and sets the acknowledge to the
+  synchronized request. A capture pending across a core reset therefore completes
+  with a snapshot taken after the reset, whatever the toggles' parity.
+* While the core is in reset, ``evt_valid`` is low and ``evt_ready`` and the hit
+  inputs are ignored. A record partly transferred is abandoned; the next word
+  sent is word 0 of a record, with ``evt_first`` high.
+
+The core leaves reset at the fourth rising ``clk`` edge after ``rst_n`` rises. The
+first hit accepted stands on the ports in the cycle that ends with the fifth
+edge. ``rst_n`` must stay low for at least 4 rising ``clk`` edges.
+
+Ring reset
+~~~~~~~~~~
+
+``ring_rst_n`` low blocks the ring's shift, update and capture at once, and sets a
+ring-in-reset flag in the core asynchronously. The shift registers, held data
+and toggles are cleared two ``ring_clk`` edges later, so a copy that the core has
+already started reads stable data. While the flag is set the core makes no
+copy strobe and follows the synchronized request with its acknowledge without a
+snapshot. The flag clears two ``clk`` edges after ``ring_rst_n`` rises, when the
+toggles are long stable. The clear that the top sends to the bands on
+``ring_reset`` ends two ``ring_clk`` edges after the block, and the ring works again
+from the fifth rising ``ring_clk`` edge after ``ring_rst_n`` rises. A ring reset therefore never reaches the core's
+configuration, and a capture pending at a ring reset is cancelled.
+
+``ring_rst_n`` must stay low for at least 4 rising ``ring_clk`` edges, with
+``ring_clk`` running.
+
+Both resets
+~~~~~~~~~~~
+
+At power-up both resets are applied. Applied together at their minimum lengths
+they leave every register with a reset in its reset state, and the core with the
+default configuration.
+
+Test
+----
+
+Every register is on a scan chain: two chains per band and four in the top,
+stitched by location. In ``test_mode`` the ring registers are clocked by ``clk``
+through ``evb_clock_mux``, and both resets are held inactive. Clock gates
+(``evb_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) pass the clock while
+``scan_en`` is high. The modes are ``func`` (``scan_en`` 0, ``test_mode`` 0) and
+``shift`` (``scan_en`` 1, ``test_mode`` 1, ``clk`` at 50 ns).
