@@ -124,7 +124,12 @@ slots, so port cycle ``p`` is controller cycle ``p + 4``.
 
 Openings and closes are therefore at least 10 cycles apart for every sequence of
 ``W`` values, and a new ``W`` takes effect at the next opening. A hit that stands
-at the slots in a cycle outside every window is discarded and counted.
+at the slots in a cycle outside every window is discarded and counted. The
+count taken into a result covers the cycles after the previous close up to and
+including this window's close, and hits discarded after the last close reach the
+status only with the next event. A disabled pixel opens no window, sets no
+reference and is not counted. A hit that fails the check, and a repeated hit of
+one pixel in a window, are not counted either.
 
 Slots and snapshot
 ~~~~~~~~~~~~~~~~~~
@@ -241,7 +246,8 @@ bits), collects the eight row sums and forms the total energy (16 bits) as the
 sum of the row sums.
 
 An event whose hit count is zero writes no record, takes no sequence number and
-is counted as rejected. Such events are common with isolation reject set.
+is counted as rejected, and its discarded hits still reach the status counter.
+Such events are common with isolation reject set.
 
 Merge and event time
 ~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +314,8 @@ Rows 1 and 2 follow at fixed delays.
 
 The sequence number starts at 0 after a core reset and rises by one for every
 event with a non-zero hit count, written or dropped, so the receiver sees a gap
-where events were dropped.
+where events were dropped. It wraps from 1023 to 0. The isolation reject flag is
+the value that qualified the event's hits.
 
 Event buffer
 ~~~~~~~~~~~~
