@@ -272,8 +272,18 @@ Band ports
      - the band's two chains
 
 Each band registers every input that comes from another band or from the top
-before use, except ``result_in``, which the chain station registers, and the
-adjacency flags, which are registered at their source.
+before use, with these exceptions:
+
+* ``result_in``, which the chain station registers;
+* the adjacency flags, which are registered at their source;
+* presence slot 2 of both inputs, which arrives at age 3 already;
+* ``ring_reset`` and the ring controls, so that every segment acts on the same
+  ``ring_clk`` edge.
+
+``ring_reset`` clears the band segment asynchronously to the defaults below. A
+``config_copy`` that stands at the band port in cycle ``c`` changes the trims and
+enables at the edge that ends cycle ``c + 1``. A band's chain station moves on its
+load and the four cycles after it and then holds zeros.
 
 Ring registers
 --------------

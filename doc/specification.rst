@@ -162,8 +162,13 @@ From the qualified hits, ``evb_band_sums`` forms two row sums (13 bits each),
 eight partial column sums (11 bits, local rows 0 and 1 of one column) and the hit
 count (5 bits, 0 to 16). The sorter ``evb_sorter`` keeps the ``K`` earliest
 qualified hits (``K = CANDIDATES``, 3 to 6) in ascending order, each as valid,
-local pixel number and trimmed time. Unused places have valid 0 and zero time and
+local pixel number and trimmed time. Trial synthesis set ``K = 3``, the value whose
+band comes nearest the planned cell count. Unused places have valid 0 and zero time and
 pixel.
+
+The window ticks are read in the check cycle and isolation reject in the
+qualifying cycle. The enable acts at the input register, on the presence word and
+the hit alike.
 
 The sorter is a compare-exchange network at two compare levels per cycle and
 takes 5 cycles for every ``K`` from 3 to 6. For ``K`` up to 4 it sorts four groups
@@ -173,7 +178,7 @@ groups of eight and merges once (10 levels). Comparators are carry-lookahead.
 Result and chain
 ~~~~~~~~~~~~~~~~
 
-The band result has ``RESULT_BITS = 128 + 23K`` bits (220 for ``K = 4``):
+The band result has ``RESULT_BITS = 128 + 23K`` bits (197 for ``K = 3``):
 
 .. list-table::
    :header-rows: 1

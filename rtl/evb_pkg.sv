@@ -2,7 +2,7 @@
 package evb_pkg;
 
   // SIZING
-  localparam int CANDIDATES = 4;          // K, earliest hits kept per band and per event
+  localparam int CANDIDATES = 3;          // K, earliest hits kept per band and per event
   localparam int PIXELS = 64;
   localparam int BANDS = 4;
   localparam int BAND_PIXELS = 16;

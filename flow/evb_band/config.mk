@@ -1,0 +1,48 @@
+export EVB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export EVB_BAND_FLOW = $(EVB_ROOT)/flow/evb_band
+
+export DESIGN_NAME = evb_band
+export DESIGN_NICKNAME = evb_band
+export WORK_HOME = $(EVB_ROOT)/build/evb_band
+export NUM_CORES = 6
+
+include $(EVB_ROOT)/flow/common/settings.mk
+
+# SYNTHESIS
+# Modules under 1,000 NAND2 equivalents are flattened into their parents. Kept apart,
+# the compare-exchanges can neither share logic nor drop outputs that nothing reads,
+# and the sorter came out at 158,000 um2 instead of 68,000.
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+
+# SOURCES
+# The file list is the one in the band's design description.
+export VERILOG_FILES = $(addprefix $(EVB_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EVB_ROOT)/designs/evb_band.json))
+
+# CONSTRAINTS
+# The flow reads the functional SDC with scan_en left free, so that hold repair also covers
+# the shift paths. The post-CTS hook reads it again under its own name.
+export SDC_FILE = $(EVB_ROOT)/constraints/evb_band_func.sdc
+export EVB_FLOW_SDC = $(SDC_FILE)
+export EVB_SCAN_EN_FREE = 1
+
+# FLOORPLAN
+# Synthesis gives 199,254 um2 of cells with 4,611 flip-flops, and their scan twins add
+# 28,911 um2. Taps take 1.6% of the core and repair and the clock tree about 7 points,
+# so that cells fill 54% of the core at the end: 228,165 / (0.54 - 0.016 - 0.07) is
+# 503,000 um2 of core. The top's die stays 4:1 with its east region of 2,030 um, four
+# bands, four 20 um channels and 60 um of channels north and south, which needs a band
+# height of its width plus 467.5 um. The die edges lie on the met4 and row grids.
+export DIE_AREA = 0 0 522.56 990.08
+export CORE_AREA = 4.60 5.44 517.96 984.64
+export FOOTPRINT_TCL = $(EVB_BAND_FLOW)/io.tcl
+export POST_FLOORPLAN_TCL = $(EVB_BAND_FLOW)/floorplan.tcl
+export PDN_TCL = $(EVB_BAND_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# SCAN
+export EVB_SCAN_CHAINS = 2
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/placed_report.tcl

@@ -1,0 +1,15 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The met4 straps are the partition's supply pins. The top crosses them with its met5
+# grid, so the band draws nothing on met5.
+define_pdn_grid -name band_grid -voltage_domains CORE -pins met4
+add_pdn_stripe -grid band_grid -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid band_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_connect -grid band_grid -layers {met1 met4}

@@ -1,0 +1,93 @@
+export EVB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export EVB_TOP_FLOW = $(EVB_ROOT)/flow/evb_top
+
+export DESIGN_NAME = evb_top
+export DESIGN_NICKNAME = evb_top
+export WORK_HOME = $(EVB_ROOT)/build/evb_top
+export NUM_CORES = 4
+
+include $(EVB_ROOT)/flow/common/settings.mk
+
+# VIEWS
+# The SRAM views are run-time copies written by flow/sram. The band views come from the
+# band's own flow, one Liberty per corner, each written with that corner alone loaded.
+export EVB_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+export EVB_SRAM_VIEWS = $(EVB_ROOT)/build/evb_top/sram
+export EVB_SRAM_LEF = $(EVB_SRAM_VIEWS)/$(EVB_SRAM).lef
+export EVB_SRAM_LIB = $(EVB_SRAM_VIEWS)/$(EVB_SRAM)_TT_1p8V_25C.lib
+export EVB_SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(EVB_SRAM).gds
+
+export EVB_BAND_VIEWS ?= $(EVB_ROOT)/build/evb_top/band_views
+export EVB_BAND_LEF ?= $(EVB_BAND_VIEWS)/evb_band.lef
+export EVB_BAND_SLOW_LIB ?= $(EVB_BAND_VIEWS)/evb_band_slow.lib
+export EVB_BAND_FAST_LIB ?= $(EVB_BAND_VIEWS)/evb_band_fast.lib
+export EVB_BAND_GDS ?= $(EVB_BAND_VIEWS)/evb_band.gds
+
+export ADDITIONAL_LEFS = $(EVB_BAND_LEF) $(EVB_SRAM_LEF)
+export ADDITIONAL_LIBS = $(EVB_SRAM_LIB)
+export ADDITIONAL_GDS = $(EVB_BAND_GDS) $(EVB_SRAM_GDS)
+export EVB_SLOW_MACRO_LIBS = $(EVB_BAND_SLOW_LIB) $(EVB_SRAM_LIB)
+export EVB_FAST_MACRO_LIBS = $(EVB_BAND_FAST_LIB) $(EVB_SRAM_LIB)
+
+# CONSTRAINTS
+# The flow reads the functional SDC with scan_en left free, so that hold repair also
+# covers the shift paths.
+export SDC_FILE = $(EVB_ROOT)/constraints/evb_top_func.sdc
+export EVB_FLOW_SDC = $(SDC_FILE)
+export EVB_SCAN_EN_FREE = 1
+
+# SYNTHESIS
+# The band is a hardened block, so synthesis keeps it as a black box.
+export VERILOG_FILES = $(addprefix $(EVB_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EVB_ROOT)/design.json))
+export SYNTH_BLACKBOXES = evb_band
+
+# FLOORPLAN
+# The outline follows the band's LEF (outline.tcl). Across: 5.52 um margin, four bands with
+# three 19.32 um channels, a 20 um gap and a top region of 2,030 um, whose east 1,426.46 um
+# hold the SRAM columns and their 60.26 um channel. Upwards: 5.44 um margin, a south channel
+# of at least 43.52 um, the band, a north strip of 13.6 um for the hit port buffers and
+# 5.44 um margin. The core top lies 0.4 to 1.2 um above a multiple of 6.9 um, and a strip of
+# 100.96 um puts the lower SRAM row's top edge at the same offset.
+EVB_OUTLINE := $(shell tclsh $(EVB_TOP_FLOW)/outline.tcl $(EVB_BAND_LEF))
+export DIE_AREA = $(wordlist 1,4,$(EVB_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(EVB_OUTLINE))
+export EVB_BAND_CHANNEL = 19.32
+export EVB_BAND_GRID = 0.92
+export EVB_BAND_HALO = 2.0
+export EVB_NORTH_STRIP = 13.6
+export EVB_TOP_GAP = 20.0
+export EVB_SRAM_COLUMN_CHANNEL = 60.26
+export EVB_SRAM_STRIP = 100.96
+export EVB_SRAM_UPPER_ORIENT = R0
+export EVB_SRAM_LOWER_ORIENT = MX
+export EVB_SRAM_HALO = 2.0
+export EVB_SRAM_DRIVER = sky130_fd_sc_hd__buf_12
+export EVB_SRAM_PREDRIVER = sky130_fd_sc_hd__buf_4
+export EVB_SOUTH_CHANNEL_LAYER = met3
+export EVB_SOUTH_PIN_LAYER = met2
+export EVB_EAST_PIN_LAYER = met3
+export EVB_TOP_SCAN_CHAINS = 4
+
+export POST_FLOORPLAN_TCL = $(EVB_TOP_FLOW)/floorplan.tcl
+# The shared stitcher numbers chains from 0, where the top's own chains are 8 to 11, so
+# the top's chains are not stitched yet.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export MACRO_PLACEMENT_TCL = $(EVB_TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(EVB_TOP_FLOW)/io_place.tcl
+export TAPCELL_TCL = $(EVB_TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(EVB_TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(EVB_TOP_FLOW)/post_pdn.tcl
+export MACRO_PLACE_HALO = $(EVB_SRAM_HALO) $(EVB_SRAM_HALO)
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_GLOBAL_PLACE_TCL = $(EVB_TOP_FLOW)/port_buffers.tcl
+export POST_RESIZE_TCL = $(EVB_TOP_FLOW)/place_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/placed_report.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5

@@ -1,0 +1,1 @@
+source $::env(EVB_COMMON_FLOW)/scan_swap.tcl

@@ -1,0 +1,142 @@
+EVB_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_CONFIG := $(EVB_ROOT)/flow/evb_top/config.mk
+TOP_WORK := $(EVB_ROOT)/build/evb_top
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_RESULTS := $(TOP_WORK)/results/sky130hd/evb_top/base
+
+# ORFS runs in an environment of its own, so that settings of other levels cannot reach it.
+TOP_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) $(TOP_ORFS_ARGS)
+
+# SRAM RUN-TIME VIEWS
+TOP_SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TOP_SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
+TOP_SRAM_DIR := $(EVB_ROOT)/build/evb_top/sram
+TOP_SRAM_VIEWS := $(TOP_SRAM_DIR)/$(TOP_SRAM_NAME).lef $(TOP_SRAM_DIR)/$(TOP_SRAM_NAME)_TT_1p8V_25C.lib
+
+$(TOP_SRAM_VIEWS) &: $(EVB_ROOT)/flow/sram/write_views.tcl $(TOP_SRAM_KIT)/lef/$(TOP_SRAM_NAME).lef $(TOP_SRAM_KIT)/lib/$(TOP_SRAM_NAME)_TT_1p8V_25C.lib
+	tclsh $(EVB_ROOT)/flow/sram/write_views.tcl $(TOP_SRAM_KIT) $(TOP_SRAM_DIR)
+
+.PHONY: top-sram-views
+top-sram-views: $(TOP_SRAM_VIEWS)
+
+# STAGE STAMPS
+# A stage runs again only when the content of one of its inputs changes: its stamp holds
+# their hashes and is rewritten only when they differ. Each stage starts from the result
+# of the stage before.
+define top_stage_sum
+.PHONY: top-sum-$(1)
+$(TOP_STAMPS)/$(1).sum: top-sum-$(1)
+	@true
+
+top-sum-$(1): $(TOP_SRAM_VIEWS) $(3)
+	@mkdir -p $(TOP_STAMPS)
+	@sha256sum $$($(2)) > $(TOP_STAMPS)/$(1).sum.new
+	@if cmp -s $(TOP_STAMPS)/$(1).sum.new $(TOP_STAMPS)/$(1).sum; then \
+	  rm $(TOP_STAMPS)/$(1).sum.new; \
+	else \
+	  mv $(TOP_STAMPS)/$(1).sum.new $(TOP_STAMPS)/$(1).sum; \
+	fi
+endef
+
+# BAND VIEWS
+# The band's early abstract for the top, from its placed database (or its database after
+# the tree with BAND_ABSTRACT_SOURCE = 4_cts), one session a corner.
+BAND_ABSTRACT_SOURCE ?= 3_place
+TOP_BAND_DB = $(EVB_ROOT)/build/evb_band/results/sky130hd/evb_band/base/$(BAND_ABSTRACT_SOURCE).odb
+TOP_BAND_VIEW_DIR := $(TOP_WORK)/band_views
+TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+TOP_ABSTRACT = env -i PATH="$(PATH)" HOME="$(HOME)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+  EVB_BAND_DB=$(TOP_BAND_DB) EVB_BAND_SDC=$(EVB_ROOT)/constraints/evb_band_func.sdc EVB_ABSTRACT_OUT=$(TOP_BAND_VIEW_DIR)
+TOP_ABSTRACT_INPUTS = $(TOP_BAND_DB) $(EVB_ROOT)/constraints/evb_band_func.sdc $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
+
+$(eval $(call top_stage_sum,band_views,TOP_ABSTRACT_INPUTS))
+
+$(TOP_STAMPS)/band_views.done: $(TOP_STAMPS)/band_views.sum
+	$(TOP_ABSTRACT) EVB_ABSTRACT_CORNER=slow EVB_ABSTRACT_LIBS=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  openroad -no_init -exit $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
+	$(TOP_ABSTRACT) EVB_ABSTRACT_CORNER=fast EVB_ABSTRACT_LIBS=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	  openroad -no_init -exit $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
+	touch $@
+
+.PHONY: top-band-views
+top-band-views: $(TOP_STAMPS)/band_views.done
+
+# STAGE INPUTS
+TOP_FLOW := $(EVB_ROOT)/flow/evb_top
+TOP_COMMON := $(EVB_ROOT)/flow/common
+TOP_PRINT = $(MAKE) --no-print-directory -s -f $(TOP_CONFIG) -f $(TOP_FLOW)/print.mk
+TOP_BAND_VIEWS = $(shell $(TOP_PRINT) print-band-views)
+TOP_RTL = $(addprefix $(EVB_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EVB_ROOT)/design.json))
+TOP_SETTINGS = $(TOP_CONFIG) $(TOP_COMMON)/settings.mk
+
+TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(EVB_ROOT)/design.json $(TOP_RTL) $(TOP_SRAM_VIEWS)
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(EVB_ROOT)/constraints/evb_top_func.sdc $(TOP_BAND_VIEWS) \
+  $(TOP_COMMON)/scan_swap.tcl $(addprefix $(TOP_FLOW)/, outline.tcl floorplan.tcl macro_place.tcl io_place.tcl \
+  tapcell.tcl pdn.tcl post_pdn.tcl sram_drivers.tcl routing_blockages.tcl)
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_COMMON)/tie_padding.tcl $(TOP_COMMON)/placed_report.tcl \
+  $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/place_resize.tcl
+
+$(eval $(call top_stage_sum,synth,TOP_SYNTH_INPUTS))
+$(eval $(call top_stage_sum,floorplan,TOP_FLOORPLAN_INPUTS,$(TOP_STAMPS)/band_views.done))
+$(eval $(call top_stage_sum,place,TOP_PLACE_INPUTS))
+
+# STAGES
+# Synthesis needs no band view, because the band stays a black box. The netlist is read
+# into a database with the views and the committed SDC at the start of the floorplan.
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.sum $(TOP_STAMPS)/synth.done
+	$(TOP_ORFS) clean_floorplan
+	cp $(EVB_ROOT)/constraints/evb_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-place
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/place.done
+
+# FLOORPLAN CHECK
+# Each case under tests/cases/check_floorplan overrides the top settings with a value
+# that breaks a floorplan target, and the check must fail on exactly that line.
+CHECK_FLOORPLAN = openroad -no_init -exit $(EVB_ROOT)/scripts/check_floorplan.tcl
+TOP_PLACED_DB ?= $(TOP_RESULTS)/3_place.odb
+CHECK_BAND_CONFIG ?= $(EVB_ROOT)/flow/evb_band/config.mk
+CHECK_BAND_DB ?= $(EVB_ROOT)/build/evb_band/results/sky130hd/evb_band/base/3_place.odb
+FLOORPLAN_CASES := $(wildcard $(EVB_ROOT)/tests/cases/check_floorplan/*.mk)
+
+.PHONY: top-check-floorplan band-check-floorplan check-floorplan-test
+top-check-floorplan:
+	CHECK_DB=$(TOP_PLACED_DB) CHECK_SETTINGS="$(TOP_CONFIG)" $(CHECK_FLOORPLAN)
+
+band-check-floorplan:
+	CHECK_DB=$(CHECK_BAND_DB) CHECK_SETTINGS="$(CHECK_BAND_CONFIG)" $(CHECK_FLOORPLAN)
+
+check-floorplan-test:
+	@test -n "$(FLOORPLAN_CASES)" || { echo "check-floorplan-test: no cases"; exit 1; }
+	@status=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(TOP_WORK)/check_floorplan_$$(basename $$case .mk).log; \
+	  mkdir -p $(TOP_WORK); \
+	  if CHECK_DB=$(TOP_PLACED_DB) CHECK_SETTINGS="$(TOP_CONFIG) $$case" $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    echo "FAIL $$(basename $$case): the check passed on a bad input"; status=1; \
+	  elif [ -z "$$expected" ] || ! grep -q "^$$expected:" $$log; then \
+	    echo "FAIL $$(basename $$case): no line '$$expected' in $$log"; status=1; \
+	  else \
+	    echo "PASS $$(basename $$case): $$(grep "^$$expected:" $$log)"; \
+	  fi; \
+	done; \
+	exit $$status

@@ -1,0 +1,184 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(EVB_SRAM_HALO) * $dbu)}]
+set driver_master [$db findMaster $::env(EVB_SRAM_DRIVER)]
+set predriver_master [$db findMaster $::env(EVB_SRAM_PREDRIVER)]
+
+# SRAMS AND THEIR SURROUNDINGS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(EVB_SRAM)} {
+    dict set srams [$inst getName] $inst
+  }
+}
+if {[dict size $srams] != 4} {
+  utl::error FLW 921 "expected 4 SRAMs, found [dict size $srams]"
+}
+set array_lx 1e12
+foreach inst [dict values $srams] {
+  set array_lx [expr {min($array_lx, [[$inst getBBox] xMin])}]
+}
+set near_lx [expr {$array_lx - round(50 * $dbu)}]
+
+# Row segments and the cells already placed in them, keyed by the row's lower edge.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] < $near_lx} {
+    continue
+  }
+  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < $near_lx} {
+    continue
+  }
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc is_free {occupied y x1 x2} {
+  if {![dict exists $occupied $y]} {
+    return 1
+  }
+  foreach span [dict get $occupied $y] {
+    lassign $span a b
+    if {$x1 < $b && $a < $x2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The first free spot of the given width in a row, searched from start in steps of one
+# site in the given directions, at most limit sites away.
+proc find_spot {occupied row start directions width limit} {
+  lassign $row lx ly ux uy orient site
+  set start [expr {$lx + (($start - $lx) / $site) * $site}]
+  for {set step 0} {$step <= $limit} {incr step} {
+    foreach direction $directions {
+      set x [expr {$start + $direction * $step * $site}]
+      if {$x >= $lx && $x + $width <= $ux && [is_free $occupied $ly $x [expr {$x + $width}]]} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+
+# Rows on the pin's side of the macro, nearest first, each with the x to search from.
+# West pins search from the row end westwards, pins below or above the macro from the
+# pin outwards.
+proc rows_beside {rows box pin_x pin_y halo width} {
+  set candidates {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach row $rows {
+    lassign $row lx ly ux uy
+    if {$pin_x <= [$box xMin] + 2 * $dbu} {
+      if {$ux <= [$box xMin] - $halo && $ux > [$box xMin] - $halo - 20 * $dbu} {
+        lappend candidates [list [expr {abs(($ly + $uy) / 2 - $pin_y)}] $row [expr {$ux - $width}] {-1}]
+      }
+    } elseif {$pin_y <= [$box yMin] + 2 * $dbu} {
+      if {$uy <= [$box yMin] - $halo && $lx <= $pin_x && $pin_x <= $ux} {
+        lappend candidates [list [expr {[$box yMin] - $uy}] $row [expr {$pin_x - $width / 2}] {1 -1}]
+      }
+    } elseif {$ly >= [$box yMax] + $halo && $lx <= $pin_x && $pin_x <= $ux} {
+      lappend candidates [list [expr {$ly - [$box yMax]}] $row [expr {$pin_x - $width / 2}] {1 -1}]
+    }
+  }
+  return [lsort -integer -index 0 $candidates]
+}
+
+# DRIVERS
+# Each addr0 and wmask0 pin gets a strong driver in a row against it, at most a few
+# sites off the pin, and a pre-driver beside it or one row further out. The driver and
+# its two nets are kept out of repair, so that nothing is added between driver and pin.
+# The pre-driver stays free, because repair stops at a net whose load is kept.
+set driver_width [$driver_master getWidth]
+set predriver_width [$predriver_master getWidth]
+set count 0
+set index 0
+set kept {}
+foreach name [lsort -dictionary [dict keys $srams]] {
+  set sram [dict get $srams $name]
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(addr0|wmask0)\[(\d+)\]$} $pin -> bus bit]} {
+      continue
+    }
+    set source [$iterm getNet]
+    if {$source eq "NULL"} {
+      utl::error FLW 922 "$name/$pin is not connected"
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set candidates [rows_beside $rows $box $pin_x $pin_y $halo $driver_width]
+
+    set driver_place ""
+    set rank 0
+    foreach candidate [lrange $candidates 0 3] {
+      lassign $candidate distance row start directions
+      set x [find_spot $occupied $row $start $directions $driver_width 10]
+      if {$x ne ""} {
+        set driver_place [list $x $row]
+        break
+      }
+      incr rank
+    }
+    if {$driver_place eq ""} {
+      utl::error FLW 923 "no row space against $name/$pin for its driver"
+    }
+    lassign $driver_place driver_x driver_row
+    dict lappend occupied [lindex $driver_row 1] [list $driver_x [expr {$driver_x + $driver_width}]]
+
+    set predriver_place ""
+    foreach candidate [lrange $candidates $rank end] {
+      lassign $candidate distance row start directions
+      set x [find_spot $occupied $row [expr {$driver_x - $predriver_width}] $directions $predriver_width 100]
+      if {$x ne ""} {
+        set predriver_place [list $x $row]
+        break
+      }
+    }
+    if {$predriver_place eq ""} {
+      utl::error FLW 924 "no row space near $name/$pin for its pre-driver"
+    }
+    lassign $predriver_place predriver_x predriver_row
+    dict lappend occupied [lindex $predriver_row 1] [list $predriver_x [expr {$predriver_x + $predriver_width}]]
+
+    set stem sram_driver_${index}_${bus}_${bit}
+    set driver [odb::dbInst_create $block $driver_master $stem]
+    set predriver [odb::dbInst_create $block $predriver_master ${stem}_pre]
+    set pin_net [odb::dbNet_create $block ${stem}_pin]
+    set feed_net [odb::dbNet_create $block ${stem}_feed]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$driver findITerm X] connect $pin_net
+    [$driver findITerm A] connect $feed_net
+    [$predriver findITerm X] connect $feed_net
+    [$predriver findITerm A] connect $source
+
+    foreach {inst x row} [list $driver $driver_x $driver_row $predriver $predriver_x $predriver_row] {
+      $inst setOrient [lindex $row 4]
+      $inst setLocation $x [lindex $row 1]
+      $inst setPlacementStatus FIRM
+    }
+    lappend kept $driver $pin_net $feed_net
+    incr count
+  }
+  incr index
+}
+
+# Supplies first, because global_connect skips cells that are kept out of repair
+global_connect
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+puts "sram_drivers: $count pin drivers placed against the SRAM address and mask pins"

@@ -1,0 +1,2 @@
+# expect: FAIL band channels
+export EVB_BAND_CHANNEL = 30.0

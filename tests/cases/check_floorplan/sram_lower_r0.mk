@@ -1,0 +1,2 @@
+# expect: FAIL sram orientation lower
+export EVB_SRAM_LOWER_ORIENT = R0
