@@ -3,7 +3,7 @@ design = "designs/evb_band.json"
 patience = 4
 
 [files]
-synth = "build/evb_band/results/sky130hd/evb_band/base/1_synth.v"
+synth = "build/evb_band/results/sky130hd/evb_band/base/1_2_yosys.v"
 odb = "build/evb_band/results/sky130hd/evb_band/base/6_final.odb"
 gds = "build/evb_band/results/sky130hd/evb_band/base/6_final.gds"
 
@@ -15,6 +15,69 @@ sdc = ["constraints/evb_band_func.sdc"]
 name = "shift"
 sdc = ["constraints/evb_band_shift.sdc"]
 
+# PORT BUDGETS
+# Derived in the specification's port budget section; the SDCs carry the same numbers.
+[[timing.port]]
+name = "hit_*"
+modes = ["func"]
+input_ns = [0.5, 5.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "result_in*"
+modes = ["func"]
+input_ns = [0.25, 6.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "presence_*"
+modes = ["func"]
+input_ns = [0.25, 6.2]
+output_ns = [-0.25, 6.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "adjacent_*"
+modes = ["func"]
+input_ns = [0.25, 6.2]
+output_ns = [-0.25, 6.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "result_out*"
+modes = ["func"]
+output_ns = [-0.25, 6.2]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.25, 25.0]
+output_ns = [-0.25, 25.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.25, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.25, 22.0]
+output_ns = [-0.25, 22.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -23,5 +86,10 @@ reason = "scan chains are stitched after global placement"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_segment.held_*"]
+from = ["u_ring_segment.ring_held*"]
 reason = "held trims and enables, copied into the core on config_copy, which the top derives from its synchronized update toggle"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the core registers to the ring registers behind the clock mux"

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/evb_top/results/sky130hd/evb_top/base/1_synth.v"
+synth = "build/evb_top/results/sky130hd/evb_top/base/1_2_yosys.v"
 odb = "build/evb_top/results/sky130hd/evb_top/base/6_final.odb"
 gds = "build/evb_top/results/sky130hd/evb_top/base/6_final.gds"
 
