@@ -1,0 +1,91 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at ss_100C_1v60 in the
+functional mode unless a row says otherwise. Hold is the worst hold slack at
+ff_n40C_1v95, overflow the global router's, DRC the detailed router's count.
+Records of the runs named in the last column stand beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - band
+     - trial synthesis, ``K = 4``
+     - synthesis
+     - +2.31 (no wires)
+     - 0
+     - 
+     - 
+     - 
+     - 210,496
+     - band_trial_synthesis
+   * - band
+     - placement, ``K = 4``
+     - detailed placement
+     - +0.80
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - band_placement
+   * - band
+     - placement, ``K = 3``
+     - detailed placement
+     - +1.56
+     - 0
+     - -0.03 (ideal clocks)
+     - 
+     - 
+     - 228,165 with scan, 49% of the core
+     - band_placement
+   * - top
+     - place run 2
+     - resizing
+     - -1.94
+     - -17.1
+     - 
+     - 
+     - 
+     - 
+     - top_placement
+   * - top
+     - place run 3
+     - detailed placement
+     - -0.04
+     - -0.09
+     - 
+     - 
+     - 
+     - 
+     - top_placement
+   * - top
+     - place run 4
+     - detailed placement
+     - +1.21
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - top_placement
+   * - top
+     - place run 5
+     - detailed placement
+     - +2.26
+     - 0
+     - -0.56 (ideal clocks, before repair)
+     - 269 (placer's estimate)
+     - 
+     - 
+     - top_placement
