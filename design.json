@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/evb_model.py",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "evb_band"
   ],
   "platform": "sky130hd",
   "flow": {

@@ -93,3 +93,7 @@ reason = "held trims and enables, copied into the core on config_copy, which the
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the core registers to the ring registers behind the clock mux"
+
+# The band is tested where it stands, in the top's bench, which needs the SRAM's model
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
