@@ -462,3 +462,167 @@ through ``evb_clock_mux``, and both resets are held inactive. Clock gates
 (``evb_clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) pass the clock while
 ``scan_en`` is high. The modes are ``func`` (``scan_en`` 0, ``test_mode`` 0) and
 ``shift`` (``scan_en`` 1, ``test_mode`` 1, ``clk`` at 50 ns).
+
+Floorplan
+---------
+
+The band outline is fixed by its cells at 54% utilization of the core after the
+clock tree and repair. With ``K = 3`` synthesis gives 199,254 um2 of cells with
+4,611 flip-flops, and their scan twins add 28,911 um2. Taps take 1.6% of the core
+and repair and the clock tree about 7 points, so the core is
+228,165 / (0.54 - 0.016 - 0.07), about 503,000 um2. The top's die must stay 4:1
+with four bands, three 20 um channels, a 20 um gap to the top region of 2,030 um,
+and about 60 um of channels north and south of the bands, so a band's height is its
+width plus 467.5 um. The band die is 522.56 x 990.08 um, with its edges on the met4
+and row grids.
+
+* The bands sit in a row from the west edge of the die, 19.32 um apart (21 met2
+  pitches). Their hit pins face a north strip of 13.6 um that holds the port
+  buffers, and their clock, reset, configuration, ring and scan pins face a south
+  channel of about 49 um.
+* The top region starts 20 um east of band 3. Its merge and record logic sits
+  against band 3 at the height of the chain pins.
+* The four SRAMs form a 2 x 2 array at the east end, the upper pair in R0 and the
+  lower pair in MX, so that the port 0 data, mask and low address pins face a strip
+  of 100.96 um between them. A channel of 60.26 um separates the two columns for the
+  clock, chip select, write enable and upper address pins on each macro's west edge.
+  The top edges of the macros lie 0.72 um above a multiple of 6.9 um, where the router
+  reaches their pins.
+* Each of the 52 ``addr0`` and ``wmask0`` pins has its own buf_12 driver placed
+  against it, fixed and kept out of repair, fed by a buf_4 pre-driver.
+* The event and ring ports sit on the east edge inside the strip, ``clk`` enters on
+  the south edge between band 3 and the top, and every hit port stands above its
+  band's own hit pin.
+
+Band pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - order
+   * - north
+     - met2
+     - 464
+     - pixel 0 to 15 from west to east, each pixel's valid, time and energy together
+   * - west and east
+     - met3
+     - 279 each
+     - presence, adjacency and result from the north, each east pin at the height of the west pin it faces
+   * - south
+     - met2, met4
+     - 32
+     - ring, configuration, reset, clock and scan; ``clk`` and ``ring_clk`` on met4
+
+Bands route on met1 to met4 and carry their supply straps on met4 as pins. The top
+routes on met1 to met5, and its met5 grid runs over the whole die with a signal
+obstruction over every band.
+
+The south channel carries at most 28 nets along its length (at band 1) on met3,
+against about 60 usable tracks of the 80 that 54.4 um gives.
+
+Clocking
+--------
+
+``clk`` enters on the south edge between band 3 and the top. A trunk runs west along
+the south channel to the four band clock pins and east into the top. The top's tree
+to each band pin is shortened by that band's insertion delay from its pin to its
+registers, so band registers, top registers and SRAM clock pins share one mean
+arrival. The SRAM clock pins hang on the register tree. ``ring_clk`` enters on the
+east edge and reaches the ring registers of the top and, along the south channel,
+of every band, behind each level's ``evb_clock_mux``. In scan shift the tester drives
+``ring_clk`` with the shift clock, because the band's timing view times its ring
+registers from its ``ring_clk`` pin.
+
+Port budgets
+------------
+
+The top's budgets are the requirements': hits 5.0 ns, event port 5.6 ns, ring ports
+20 ns on ``ring_clk``, every other port 5.0 ns, and 20 ns in scan shift, with a buf_2
+driver and 10 fF. The band's budgets follow from them and from the channels. All
+count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band interface
+     - input (min, max) ns
+     - output (min, max) ns
+     - derivation
+   * - hits
+     - 0.5, 5.5
+     -
+     - the top's 5.0 ns plus 0.5 ns for the port buffer in the north strip
+   * - chain, presence, adjacency
+     - 0.25, 6.2
+     - -0.25, 6.2
+     - of 12.1 ns after uncertainty, 0.3 ns for the 20 um channel and 5.9 ns for each band
+   * - configuration, ``core_reset``, scan
+     - 0.25, 8.0
+     - 0.0, 8.0
+     - the top drives them from its registers along up to 1.9 mm of south channel, and the band registers them at its pins
+   * - ring
+     - 0.25, 25.0
+     - -0.25, 25.0
+     - the ring ports' 20 ns at the top's east edge plus 5 ns of south channel, on ``ring_clk``
+   * - every port in scan shift
+     - 0.25, 22.0
+     - -0.25, 22.0
+     - the top's 20 ns plus the channel
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - width
+     - route
+     - layers
+     - stations
+     - cycles
+   * - result chain
+     - 197 with the start bit
+     - across each band channel, through every band as its station
+     - met3 pins, met2 and met3 inside
+     - one per band
+     - 1 per band, 4 from band 0 to the top
+   * - presence
+     - 3 slots of 11 bits each way
+     - across the channels
+     - met3
+     - one register per band crossing
+     - 1 to 3, aligned to 3 in every band
+   * - adjacency
+     - 8 each way
+     - across the channels
+     - met3
+     - registered at the source
+     - 1
+   * - configuration, ``config_copy``, ``core_reset``
+     - 18
+     - south channel, one bus tapped by each band
+     - met3 along, met2 into the pins
+     - registered again in each band
+     - 1
+   * - ring serial, ring controls, ``ring_reset``
+     - 5
+     - south channel, the serial line band to band
+     - met3 along, met2 into the pins
+     - none (``ring_clk``)
+     - 1
+   * - scan
+     - 4 per band, ``scan_en``, ``test_mode``
+     - south channel, each band's ports below its pins
+     - met3 along, met2 into the pins
+     - none
+     - 
+   * - hits
+     - 464 per band
+     - from the north die edge through the north strip
+     - met2
+     - a port buffer in the strip
+     - registered in the band
