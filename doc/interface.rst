@@ -155,7 +155,7 @@ numbers.
    * - figure
      - value
    * - write-to-port delay: from the edge that writes an event's first row to the edge after which ``evt_valid`` is high with its word 0, buffer empty and ``evt_ready`` high
-     - 12 cycles
+     - 11 cycles
    * - latency bound: from port cycle ``L + 1`` to the first-row write (``L`` the window's last port cycle)
      - 17 cycles, limit 20
 

@@ -49,9 +49,11 @@ module evb_result_chain
   logic                   station_start;
   logic [RESULT_BITS-1:1] station_data;
 
+  // Reset opens the gate too, so that the registers behind it clear even where the reset is
+  // already high at power-up and never rises.
   evb_clock_gate u_gate (
     .clk       (clk),
-    .enable    (station_enable),
+    .enable    (station_enable | reset),
     .scan_en   (scan_en),
     .gated_clk (station_clock)
   );

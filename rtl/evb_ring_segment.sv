@@ -43,9 +43,11 @@ module evb_ring_segment
 
   assign shift_enable = ~ring_update & (ring_capture | ring_shift);
 
+  // Reset opens the gate too, so that the registers behind it clear even where the reset is
+  // already high at power-up and never rises.
   evb_clock_gate u_shift_gate (
     .clk       (ring_clock),
-    .enable    (shift_enable),
+    .enable    (shift_enable | ring_clear),
     .scan_en   (scan_en),
     .gated_clk (shift_clock)
   );
@@ -67,7 +69,7 @@ module evb_ring_segment
 
   evb_clock_gate u_held_gate (
     .clk       (ring_clock),
-    .enable    (ring_update),
+    .enable    (ring_update | ring_clear),
     .scan_en   (scan_en),
     .gated_clk (held_clock)
   );
@@ -96,7 +98,7 @@ module evb_ring_segment
 
   evb_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    (copy_strobe),
+    .enable    (copy_strobe | reset),
     .scan_en   (scan_en),
     .gated_clk (copy_clock)
   );

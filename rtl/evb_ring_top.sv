@@ -78,7 +78,7 @@ module evb_ring_top
   end
 
   assign ring_clear = ring_clear_stage2 && !test_mode;
-  assign ring_active = !ring_block && !ring_clear;
+  assign ring_active = !ring_block && !(ring_clear_stage2 && !test_mode);
 
   assign band_ring_reset = ring_clear;
   assign band_ring_update = ring_update && ring_active;
@@ -108,7 +108,9 @@ module evb_ring_top
 
   assign capture_done = capture_pending && (acknowledge_ring == capture_request) && ring_active && !do_capture;
 
-  always_ff @(posedge ring_clock) begin
+  // The ring registers of the top clear asynchronously on the band's ring_reset, so that
+  // every segment clears at the same ring edge.
+  always_ff @(posedge ring_clock or posedge ring_clear) begin
     if (ring_clear) begin
       update_toggle <= 1'b0;
       capture_request <= 1'b0;
@@ -146,11 +148,10 @@ module evb_ring_top
     if (capture_done) begin
       segment_next[SEGMENT_BITS-1:VALID_BIT] = {snapshot, 1'b1};
     end
-    if (ring_clear) begin
-      segment_next = DEFAULT_SEGMENT;
-    end
   end
 
+  // The gates of the cleared registers also run during the clear, so that the clear acts on
+  // ring edges too when a simulation starts with it already asserted.
   evb_clock_gate u_segment_gate (
     .clk       (ring_clock),
     .enable    (ring_clear || do_shift || do_capture || capture_done),
@@ -158,8 +159,12 @@ module evb_ring_top
     .gated_clk (segment_clock)
   );
 
-  always_ff @(posedge segment_clock) begin
-    segment <= segment_next;
+  always_ff @(posedge segment_clock or posedge ring_clear) begin
+    if (ring_clear) begin
+      segment <= DEFAULT_SEGMENT;
+    end else begin
+      segment <= segment_next;
+    end
   end
 
   assign ring_dout = segment[0];
@@ -174,8 +179,12 @@ module evb_ring_top
     .gated_clk (held_clock)
   );
 
-  always_ff @(posedge held_clock) begin
-    held <= ring_clear ? DEFAULT_WRITABLE : segment[WRITABLE_BITS-1:0];
+  always_ff @(posedge held_clock or posedge ring_clear) begin
+    if (ring_clear) begin
+      held <= DEFAULT_WRITABLE;
+    end else begin
+      held <= segment[WRITABLE_BITS-1:0];
+    end
   end
 
   // CORE RESET
@@ -234,7 +243,7 @@ module evb_ring_top
 
   assign copy_strobe = (update_synchronized != update_seen) && !band_reset_register && !ring_in_reset;
 
-  // The gate also runs during reset, so the defaults load on clock edges too
+  // The gate also runs during reset, so that the defaults load on clock edges too
   evb_clock_gate u_copy_gate (
     .clk       (clk),
     .enable    (copy_strobe || reset_synchronized),

@@ -34,7 +34,9 @@ module evb_slots
     logic [ENERGY_BITS-1:0] slot_hit_energy;
 
     // The close also loads the data, which nothing reads once the slot is empty.
-    assign enable = window_close | (window_open & aligned_valid[pixel] & ~slot_hit_valid);
+    // Reset opens the gate too, so that the registers behind it clear even where the reset is
+    // already high at power-up and never rises.
+    assign enable = reset | window_close | (window_open & aligned_valid[pixel] & ~slot_hit_valid);
 
     evb_clock_gate u_gate (
       .clk       (clk),

@@ -105,9 +105,11 @@ module evb_window_check
   // CHECK FLAGS
   logic check_clock;
 
+  // Reset opens the gate too, so that the registers behind it clear even where the reset is
+  // already high at power-up and never rises.
   evb_clock_gate u_gate (
     .clk       (clk),
-    .enable    (snapshot_event),
+    .enable    (snapshot_event | reset),
     .scan_en   (scan_en),
     .gated_clk (check_clock)
   );
