@@ -396,7 +396,7 @@ Requests that meet
    * - core reset during a ring update copy
      - the copy is lost, the core keeps its defaults until the next update
    * - core reset with a capture pending
-     - the capture completes with a snapshot taken in the first cycle after the reset
+     - a capture still open completes with a snapshot taken after the reset; one answered before it completes with that answer
    * - ring reset just after an update
      - a copy already started uses the updated held data; no copy follows the reset; the core keeps its configuration
    * - ring reset with a capture pending

@@ -417,10 +417,11 @@ configuration copies to their defaults.
 * The ring's held data is not touched. The toggle detectors keep following the
   synchronized toggle, so no copy follows the reset; the defaults stay until the
   next ``ring_update``.
-* The acknowledge toggle and the snapshot have no reset. In the first cycle after a
-  core reset the core takes a fresh snapshot and sets the acknowledge to the
-  synchronized request. A capture pending across a core reset therefore completes
-  with a snapshot taken after the reset, whatever the toggles' parity.
+* The acknowledge toggle and the snapshot have no reset. A capture still open when
+  the core leaves reset shows a synchronized request that differs from the
+  acknowledge, so the core answers it with a fresh snapshot, whatever the toggles'
+  parity. A capture answered before the reset is not answered again, so the ring
+  never samples a snapshot that is being reloaded.
 * While the core is in reset, ``evt_valid`` is low and ``evt_ready`` and the hit
   inputs are ignored. A record partly transferred is abandoned; the next word
   sent is word 0 of a record, with ``evt_first`` high.

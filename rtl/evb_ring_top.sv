@@ -280,8 +280,6 @@ module evb_ring_top
 
   // STATUS CROSSING
   logic request_synchronized;
-  logic reset_previous;
-  logic reset_ended;
   logic request_open;
   logic take_snapshot;
   logic snapshot_clock;
@@ -292,20 +290,12 @@ module evb_ring_top
     .data_out (request_synchronized)
   );
 
-  always_ff @(posedge clk or posedge core_reset) begin
-    if (core_reset) begin
-      reset_previous <= 1'b1;
-    end else begin
-      reset_previous <= 1'b0;
-    end
-  end
-
-  assign reset_ended = reset_previous && !core_reset;
   assign request_open = request_synchronized != acknowledge;
-  assign take_snapshot = reset_ended || (request_open && !core_reset && !ring_in_reset);
+  assign take_snapshot = request_open && !core_reset && !ring_in_reset;
 
-  // The acknowledge and the snapshot have no reset. The first cycle after a core reset
-  // reloads both, and during a ring reset the acknowledge follows without a snapshot.
+  // The acknowledge and the snapshot have no reset, so a capture left open by a core reset
+  // is answered after it, and one answered before it is never reloaded while the ring
+  // samples it. During a ring reset the acknowledge follows without a snapshot.
   always_ff @(posedge clk) begin
     if (take_snapshot || ring_in_reset) begin
       acknowledge <= request_synchronized;
