@@ -147,7 +147,12 @@ A word is transferred at each rising ``clk`` edge where ``evt_valid`` and
 from registers. While ``evt_valid`` is high and ``evt_ready`` low, all three hold.
 ``evt_valid`` may rise whatever ``evt_ready`` is. A record is nine words in order,
 word 0 with ``evt_first`` high. Records leave in the order of their sequence
-numbers.
+numbers. ``evt_valid`` is low from the fourth ``clk`` edge after ``rst_n`` falls
+until the first record after the reset. The status counters settle within 26 cycles
+of the last window's close.
+
+The SRAMs are written with all four byte masks set. ``csb0`` and ``web0`` are high in
+reset, and port 1 of every macro is disabled.
 
 .. list-table::
    :header-rows: 1
@@ -384,11 +389,15 @@ Requests that meet
    * - update while a window is open
      - the trims and enables change in one cycle in all bands; hits of that window can see either value. A new ``W`` applies from the next opening
    * - capture completing during a shift
-     - the completion loads the status fields in that cycle instead of shifting them; the host's 8-cycle wait avoids it
+     - the completion loads the status fields (bits 82 to 16) in that cycle while bits 15 to 0 shift; the host's 8-cycle wait avoids it
+   * - capture in the ring cycle of a completion
+     - the new capture wins and the completion waits for its answer
+   * - completion while the ring is blocked or clearing
+     - held off until the ring works again
    * - SRAM read against write on port 0
      - the write goes ahead; the read waits for the next cycle without a write
    * - event arrives with a full buffer (170 events)
-     - the whole event is dropped, the sequence number still rises, the drop counter rises, and the next written record has the drop flag
+     - the whole event is dropped, the sequence number still rises, the drop counter rises, and the next written record has the drop flag. With the record held in the readout, 171 events wait before the first drop while ``evt_ready`` is low
    * - event with hit count zero
      - no record, no sequence number, the rejected counter rises
    * - core reset during a record transfer

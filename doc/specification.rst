@@ -245,7 +245,8 @@ Framing and sums
 ~~~~~~~~~~~~~~~~
 
 The top registers ``result_out`` of band 3 every cycle. A beat with start set
-begins an event, and the next three beats are bands 2, 1 and 0. The top adds
+begins an event, and the next three beats are bands 2, 1 and 0. Their start bits,
+also set by the load, are ignored. The top adds
 the hit counts (7 bits) and the discarded counts, completes the column sums (13
 bits), collects the eight row sums and forms the total energy (16 bits) as the
 sum of the row sums.
