@@ -20,7 +20,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - A window controller at the top could not see band 0's presence in time, so an isolated hit in band 0 was never merged and mixed events took the wrong band index.
      - high
      - No controller at the top. Each chain result carries a start bit and the top frames events from the chain.
-     - ``latency`` (isolated events in each band), ``skew`` (events starting in different bands one cycle apart)
+     - ``latency`` (isolated events in each band), ``bands`` (events starting in different bands one cycle apart)
    * - R2
      - Merging each arriving list into a running K earliest is a one-cycle loop of three compare levels (10.7 ns at ss against 10.3 ns available), and a sorter at three levels per cycle left 0.4 ns for wiring.
      - high
@@ -35,12 +35,12 @@ covers it. Bench runs are named by their ``+test`` argument.
      - Toggle crossings gave parity-dependent outcomes for a single-domain reset.
      - high
      - Toggle detectors always take the synchronized value, a ring-in-reset flag blocks copies and acknowledges, an unrequested acknowledge is ignored.
-     - ``core_reset`` and ``ring_reset`` (after one and after two updates, during a capture)
+     - ``core_reset`` and ``ring`` (each reset after one and after two updates, and during a capture)
    * - R5
      - A local coarse counter cleared by core reset lost the front ends' time base, so every hit failed the check after a core reset.
      - medium
      - The reference is the coarse count of the lowest-numbered hitting pixel in the opening cycle, carried on the presence bus.
-     - ``wrap`` (core reset alone in mid-traffic, then continuing timestamps, and a wrap)
+     - ``core_reset`` (core reset alone in mid-traffic, then continuing timestamps across the wrap)
    * - R6
      - Spacing counted between openings only, so W from 8 to 1 put two closes 3 cycles apart and the chain overwrote band 0's result.
      - medium
@@ -65,29 +65,29 @@ covers it. Bench runs are named by their ``+test`` argument.
      - A ring reset 15 ns after an update cleared the held data before the core's copy, which then copied cleared data, and a toggle falling on reset could race the flag.
      - high
      - The ring-in-reset flag sets at once in the core, and the held data and toggles are cleared two ring clock edges later.
-     - ``ring_reset`` (reset just after an update)
+     - ``ring`` (ring reset in every core cycle of an update copy)
    * - S2
      - A core reset during a capture gave no acknowledge on the first capture and a false one on the second, depending on parity.
      - high
      - Acknowledge and snapshot have no reset. The first cycle after a core reset takes a fresh snapshot and sets the acknowledge to the synchronized request; the ring completes on equal levels.
-     - ``core_reset`` (reset during a capture at both parities)
+     - ``core_reset`` (reset around a capture at both parities)
    * - S3
      - A core reset in mid-record left the receiver four words out of place for every later record.
      - medium
      - A registered ``evt_first`` output with word 0, held under back-pressure; after a core reset the next word is a word 0.
-     - ``core_reset`` (reset in mid-record)
+     - ``backpressure`` (core reset in mid-record)
    * - S4
      - Each band synchronized its own update toggle, so an update near the end of a core reset could configure some bands and not others.
      - medium
      - One synchronizer at the top; a single copy strobe on the configuration bus beside ``core_reset``.
-     - ``core_reset`` (update near the end of reset); crossing check of the band (no synchronizer inside)
+     - ``core_reset`` (reset in every cycle of an update copy); the band has no synchronizer
    * - S5
      - The outcome of a window whose hits are all rejected was undefined.
      - medium
      - An event with hit count zero writes no record, takes no sequence number and counts as rejected.
-     - ``model_isolation``, ``adjacency``
+     - ``model`` on the isolation case, ``bands`` (zero-hit events)
    * - S6
      - The check did not say whether hits earlier than the reference pass, so the earliest photons could be lost.
      - medium
      - A two-sided check, from -N to +N ticks around the reference.
-     - ``adjacency`` (a hit 6 ticks before the reference); model test of the same case
+     - ``bands`` (a hit 6 ticks before the reference, limits at N and N + 1); the model's directed test of the same case
