@@ -11,6 +11,7 @@ all: band-place top-place
 # FLOW FRAGMENTS
 include flow/evb_band/flow.mk
 include flow/evb_top/flow.mk
+include scripts/scripts.mk
 
 # MODEL AND VECTORS
 model-test:
@@ -24,13 +25,23 @@ test:
 	bash scripts/run_tests.sh
 
 # SIGN-OFF
-signoff-band:
-	signoff run signoff/evb_band.toml --out $(BUILD)/signoff/evb_band
+# Every level is built to GDS first. A failing verdict does not stop the later levels and
+# the own checks, so one run lists every miss, and the target fails at the end.
+SIGNOFF_MISSES := $(BUILD)/signoff/misses.txt
 
-signoff-top: signoff-band
-	signoff run signoff/evb_top.toml --out $(BUILD)/signoff/evb_top
+signoff-band: band-final band-views
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/evb_band.toml --out $(BUILD)/signoff/evb_band || echo evb_band >> $(SIGNOFF_MISSES)
 
-signoff: signoff-top
+signoff-top: signoff-band top-final
+	signoff run signoff/evb_top.toml --out $(BUILD)/signoff/evb_top || echo evb_top >> $(SIGNOFF_MISSES)
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_MISSES)
+	$(MAKE) signoff-top
+	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "misses: $$(cat $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/evb_band $(BUILD)/evb_top $(BUILD)/signoff $(BUILD)/ci
