@@ -27,6 +27,11 @@ proc near {a b tolerance} {
 # SPECIFICATION TARGETS
 set band_utilization_target 54.0
 set band_utilization_tolerance 1.0
+# Before the clock tree the band is held to 47%. The band's outline leaves 7 points of
+# the 54% for placement repair, the tree and hold repair, and placement repair has
+# already used up to 2 of them in a placed database.
+set band_placed_target 47.0
+set band_placed_tolerance 2.0
 set band_channel_limit 20.0
 set column_channel_minimum 59.8
 set strip_minimum 100.0
@@ -519,10 +524,11 @@ proc check_top {} {
   foreach sram [list [lindex $upper 1] [lindex $lower 1]] {
     set flush [expr {$flush && [near [um [[$sram getBBox] xMax]] $core_ux 0.005]}]
   }
+  set north_gap [number_setting EVB_SRAM_NORTH_GAP]
   foreach sram $upper {
-    set flush [expr {$flush && [near [um [[$sram getBBox] yMax]] $core_uy 0.005]}]
+    set flush [expr {$flush && [near [um [[$sram getBBox] yMax]] [expr {$core_uy - $north_gap}] 0.005]}]
   }
-  report $flush "sram flush" "east column on the east core edge, upper row on the north core edge"
+  report $flush "sram flush" "east column on the east core edge, upper row $north_gap um below the north core edge"
 
   set offsets {}
   set ok 1
@@ -797,13 +803,29 @@ proc check_band {} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $cell_area / $core_area}]
+
+  # A database without clock tree buffers is a placed one
+  set stage placed
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      set stage final
+      break
+    }
+  }
+  if {$stage eq "placed"} {
+    set target $::band_placed_target
+    set tolerance $::band_placed_tolerance
+  } else {
+    set target $::band_utilization_target
+    set tolerance $::band_utilization_tolerance
+  }
   set planned [expr {[dict exists $::settings CORE_UTILIZATION] ? [dict get $::settings CORE_UTILIZATION] : "none"}]
-  set ok [near $utilization $::band_utilization_target $::band_utilization_tolerance]
+  set ok [near $utilization $target $tolerance]
   if {$planned ne "none"} {
     set ok [expr {$ok && [string is double -strict $planned] && [near $planned $::band_utilization_target 0.001]}]
   }
-  report $ok "band utilization" [format "%.2f%% of %.0f um2 (cells with taps), CORE_UTILIZATION %s, target %.0f%% within %.0f" \
-    $utilization $core_area $planned $::band_utilization_target $::band_utilization_tolerance]
+  report $ok "band utilization" [format "%.2f%% of %.0f um2 (cells with taps), %s database, CORE_UTILIZATION %s, target %.0f%% within %.0f" \
+    $utilization $core_area $stage $planned $target $tolerance]
 
   # KEEP-OUTS
   set bare {}

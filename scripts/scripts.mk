@@ -1,0 +1,67 @@
+# OWN SIGN-OFF CHECKS
+# Each reads the levels as built and signed off, and exits non-zero on any miss.
+OWN_BUILD := build/own
+OWN_CASES := tests/cases/own_checks
+
+.PHONY: own-checks flat-timing scan-shift four-state targets
+
+own-checks: flat-timing scan-shift four-state targets
+
+# Each check's lines and verdict are kept in build/own/NAME.txt as well.
+flat-timing scan-shift four-state targets:
+	@mkdir -p $(OWN_BUILD)
+	set -o pipefail; bash scripts/$(subst -,_,$@).sh | tee $(OWN_BUILD)/$(subst -,_,$@).txt
+
+# BAD INPUTS
+# Every check must fail on its case with the named line. A case that needs the
+# signed-off levels fails too while they are missing, since its line is not printed.
+OWN_CASE_RUNS := $(OWN_BUILD)/cases
+
+define own_case
+	@mkdir -p $(OWN_CASE_RUNS)
+	@log=$(OWN_CASE_RUNS)/$(1).log; \
+	if $(3) >$$log 2>&1; then \
+	  echo "FAIL $(1): the check passed on a bad input ($$log)"; exit 1; \
+	elif ! grep -q '^$(2)' $$log; then \
+	  echo "FAIL $(1): no line '$(2)' in $$log"; exit 1; \
+	else \
+	  echo "PASS $(1): $$(grep -m1 '^$(2)' $$log)"; \
+	fi
+endef
+
+.PHONY: own-checks-test own-case-flat-missing own-case-flat-unannotated own-case-flat-negative \
+  own-case-scan-stuck own-case-four-state own-case-latency own-case-ir
+
+own-checks-test: own-case-flat-missing own-case-flat-unannotated own-case-flat-negative \
+  own-case-scan-stuck own-case-four-state own-case-latency own-case-ir
+
+own-case-flat-missing:
+	$(call own_case,flat-missing,FAIL inputs: $(OWN_CASES)/no_band/layout/final.v is missing,env FLAT_BAND_DIR=$(OWN_CASES)/no_band FLAT_OUT=$(OWN_CASE_RUNS)/flat_missing bash scripts/flat_timing.sh)
+
+# The band SPEF loses one net, which then has no parasitics in any band.
+FLAT_BAND_DIR ?= build/signoff/evb_band
+FLAT_TOP_DIR ?= build/signoff/evb_top
+OWN_UNANNOTATED := $(OWN_CASE_RUNS)/unannotated_band
+
+own-case-flat-unannotated:
+	@rm -rf $(OWN_UNANNOTATED) && mkdir -p $(OWN_UNANNOTATED)/layout $(OWN_UNANNOTATED)/parasitics
+	@ln -sf $(abspath $(FLAT_BAND_DIR))/layout/final.v $(OWN_UNANNOTATED)/layout/final.v
+	@for spef in $(FLAT_BAND_DIR)/parasitics/*.spef; do \
+	  awk -f $(OWN_CASES)/spef_drop_net.awk $$spef > $(OWN_UNANNOTATED)/parasitics/$$(basename $$spef); \
+	done
+	$(call own_case,flat-unannotated,FAIL func ss_100C_1v60 annotation,env FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BAND_DIR=$(OWN_UNANNOTATED) FLAT_OUT=$(OWN_CASE_RUNS)/flat_unannotated bash scripts/flat_timing.sh)
+
+own-case-flat-negative:
+	$(call own_case,flat-negative,FAIL func ss_100C_1v60 overall,env FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BAND_DIR=$(FLAT_BAND_DIR) FLAT_SDC_DIR=$(OWN_CASES)/tight_sdc FLAT_OUT=$(OWN_CASE_RUNS)/flat_negative bash scripts/flat_timing.sh)
+
+own-case-scan-stuck:
+	$(call own_case,scan-stuck,FAIL shift chain 2,env SCAN_SHIFT_EXTRA=$(OWN_CASES)/scan_shift_stuck.sv SCAN_OUT=$(OWN_CASE_RUNS)/scan_stuck bash scripts/scan_shift.sh)
+
+own-case-four-state:
+	$(call own_case,four-state,FAIL ring_dout,env FOUR_STATE_EXTRA=$(OWN_CASES)/four_state_lost_reset.sv FOUR_STATE_OUT=$(OWN_CASE_RUNS)/four_state bash scripts/four_state.sh)
+
+own-case-latency:
+	$(call own_case,latency,FAIL latency band 0,env TARGETS_LATENCY_LOG=$(OWN_CASES)/latency_over.log TARGETS_OUT=$(OWN_CASE_RUNS)/latency bash scripts/targets.sh)
+
+own-case-ir:
+	$(call own_case,ir,FAIL ir drop,env TARGETS_BAND_SIGNOFF=$(OWN_CASES)/ir_high/evb_band TARGETS_TOP_SIGNOFF=$(OWN_CASES)/ir_high/evb_top TARGETS_OUT=$(OWN_CASE_RUNS)/ir bash scripts/targets.sh)

@@ -1,0 +1,1 @@
+source constraints/evb_top_shift.sdc
