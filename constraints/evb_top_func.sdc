@@ -8,7 +8,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # The ring registers run on ring_clk, not on clk, in the functional mode.
 set_case_analysis 0 [get_ports test_mode]
 # The flow sets EVB_SCAN_EN_FREE, so that hold repair also sees the shift paths.
-if {![info exists ::env(EVB_SCAN_EN_FREE)] || !$::env(EVB_SCAN_EN_FREE)} {
+if {[info exists ::env(EVB_SCAN_EN_FREE)] && $::env(EVB_SCAN_EN_FREE)} {
+  # scan_en settles over whole shift cycles before the tester pulses clk, and sign-off
+  # holds it constant in both modes, so the flow repairs only its hold.
+  set_false_path -setup -from [get_ports scan_en]
+} else {
   # Scan shift is off in the functional mode.
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # The ring registers run on clk through their clock muxes, and both resets are held inactive.
 set_case_analysis 1 [get_ports test_mode]
+# Neither reset is asserted while a chain shifts.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]

@@ -2,10 +2,14 @@ include = "signoff/evb_band.limits.toml"
 design = "designs/evb_band.json"
 patience = 4
 
+# The flow's results, or a saved copy of them given by -D results=FOLDER
+[vars]
+results = "build/evb_band/results/sky130hd/evb_band/base"
+
 [files]
-synth = "build/evb_band/results/sky130hd/evb_band/base/1_2_yosys.v"
-odb = "build/evb_band/results/sky130hd/evb_band/base/6_final.odb"
-gds = "build/evb_band/results/sky130hd/evb_band/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -84,10 +88,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# The copy enable comes in on config_copy, and the synchroniser it follows is in the top's
+# ring segment, so the band alone cannot show the qualifier that 'qualified' looks for.
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_ring_segment.ring_held*"]
-reason = "held trims and enables, copied into the core on config_copy, which the top derives from its synchronized update toggle"
+reason = "held trims and enables, copied into the core on config_copy, which the top derives from its synchronized update toggle; the synchroniser is outside the band"
 
 [[allow]]
 what = "latch"

@@ -1,6 +1,8 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(EVB_SCAN_CHAINS)
+# The top's own chains follow the bands' eight, so its ports start at scan_in[8].
+set first_chain [expr {[info exists ::env(EVB_SCAN_FIRST_CHAIN)] ? $::env(EVB_SCAN_FIRST_CHAIN) : 0}]
 
 # ROUGH PLACEMENT
 # The floorplan fixes every pin, so the stage before placed no cell. A quick placement
@@ -167,16 +169,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend members $moved
   }
 
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port_index [expr {$first_chain + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port_index\]"]
+  set scan_out [$block findBTerm "scan_out\[$port_index\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    error "scan_stitch: chain $chain has no scan_in\[$chain\] or scan_out\[$chain\] port"
+    error "scan_stitch: chain $chain has no scan_in\[$port_index\] or scan_out\[$port_index\] port"
   }
   set source_net [$scan_in getNet]
   set source_domain ""
   set source_clock ""
   set lockups 0
-  puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $members]"
+  puts $report "chain $chain scan_in\[$port_index\] scan_out\[$port_index\] flops [llength $members]"
 
   foreach member $members {
     lassign $member key inst domain

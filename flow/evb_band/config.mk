@@ -44,5 +44,13 @@ export MAX_ROUTING_LAYER = met4
 export EVB_SCAN_CHAINS = 2
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# Placement fills 47% of the core with taps. At a target density of 0.60 the corner under
+# the east hit pins, with the input trim adders and the ring trims, packed so tightly that
+# global routing overflowed there (3,674 tracks over after 30 iterations, on every set
+# of layer adjustments tried), so cells are spread more evenly.
+export PLACE_DENSITY = 0.52
 export POST_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/placed_report.tcl
+
+# CLOCK TREE, ROUTING AND FINISHING
+# Kept apart, so that a change there does not rerun synthesis and placement.
+include $(EVB_BAND_FLOW)/after_place.mk

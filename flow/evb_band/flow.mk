@@ -22,8 +22,13 @@ BAND_FLOORPLAN_INPUTS := $(BAND_SETTINGS) $(BAND_SDC) flow/evb_band/io.tcl flow/
   flow/evb_band/pdn.tcl flow/common/scan_swap.tcl
 BAND_PLACE_INPUTS := $(BAND_SETTINGS) flow/common/scan_stitch.tcl flow/common/port_buffers.tcl \
   flow/common/tie_padding.tcl flow/common/placed_report.tcl
+BAND_CTS_INPUTS := $(BAND_SETTINGS) $(BAND_SDC) flow/evb_band/after_place.mk flow/common/post_cts.tcl \
+  flow/common/clock_mux_root.tcl flow/common/clock_split.tcl flow/common/clock_skew.tcl flow/common/tie_padding.tcl
+BAND_ROUTE_INPUTS := $(BAND_SETTINGS) flow/evb_band/after_place.mk flow/evb_band/global_route.tcl \
+  flow/common/antenna_repair.tcl flow/common/tie_padding.tcl
+BAND_FINAL_INPUTS := $(BAND_SETTINGS) flow/evb_band/after_place.mk flow/evb_band/fill_rules.py
 
-.PHONY: band-synth band-floorplan band-place band-early band-stamps
+.PHONY: band-synth band-floorplan band-place band-cts band-grt band-route band-final band-views band-early band-stamps
 
 define band_stamp
 	@mkdir -p $(BAND_STAMPS)
@@ -63,6 +68,71 @@ $(BAND_RESULTS)/3_place.odb: $(BAND_STAMPS)/place.sha
 	$(BAND_ORFS) do-place
 
 band-place: $(BAND_RESULTS)/3_place.odb
+
+# CLOCK TREE
+$(BAND_STAMPS)/cts.sha: $(BAND_RESULTS)/3_place.odb band-stamps
+	$(call band_stamp,$@,$(BAND_RESULTS)/3_place.odb $(BAND_RESULTS)/3_place.sdc $(BAND_CTS_INPUTS))
+
+$(BAND_RESULTS)/4_cts.odb: $(BAND_STAMPS)/cts.sha
+	$(BAND_ORFS) do-cts
+
+band-cts: $(BAND_RESULTS)/4_cts.odb
+
+# ROUTING
+# Global routing is a target of its own, so that congestion and timing can be judged
+# before the detailed router starts.
+$(BAND_STAMPS)/route.sha: $(BAND_RESULTS)/4_cts.odb band-stamps
+	$(call band_stamp,$@,$(BAND_RESULTS)/4_cts.odb $(BAND_RESULTS)/4_cts.sdc $(BAND_ROUTE_INPUTS))
+
+$(BAND_RESULTS)/5_1_grt.odb: $(BAND_STAMPS)/route.sha
+	$(BAND_ORFS) do-5_1_grt
+
+$(BAND_RESULTS)/5_route.odb: $(BAND_RESULTS)/5_1_grt.odb
+	$(BAND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+band-grt: $(BAND_RESULTS)/5_1_grt.odb
+band-route: $(BAND_RESULTS)/5_route.odb
+
+# FILL, FINAL REPORT AND GDS
+# The platform's fill rules and layer table are copied and changed at run time. Fill
+# stops at met4, and the fill shapes stream to the metal fill layers (met1 36/28 up to
+# met5 59/28) instead of the routing layers' numbers with datatype 28.
+BAND_FILL_DIR := $(BAND_WORK)/fill
+BAND_FINISH = $(BAND_ORFS) FILL_CONFIG=$(BAND_FILL_DIR)/fill.json KLAYOUT_TECH_FILE=$(BAND_FILL_DIR)/sky130hd.lyt
+
+$(BAND_STAMPS)/final.sha: $(BAND_RESULTS)/5_route.odb band-stamps
+	$(call band_stamp,$@,$(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc $(BAND_FINAL_INPUTS))
+
+$(BAND_RESULTS)/6_final.gds: $(BAND_STAMPS)/final.sha
+	mkdir -p $(BAND_FILL_DIR)
+	python3 flow/evb_band/fill_rules.py $(FLOW_HOME)/platforms/sky130hd $(BAND_FILL_DIR) met4
+	rm -f $(BAND_RESULTS)/6_*
+	$(BAND_FINISH) do-finish
+	$(BAND_FINISH) do-gds
+
+band-final: $(BAND_RESULTS)/6_final.gds
+
+# VIEWS FOR THE TOP
+# Each Liberty view is written in a session with its corner alone, because with several
+# corners loaded the fast view takes the slow clock-to-output.
+BAND_VIEWS := $(BAND_WORK)/views
+BAND_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+BAND_VIEW_FILES := $(BAND_VIEWS)/evb_band.lef $(BAND_VIEWS)/evb_band.gds \
+  $(foreach corner,$(BAND_VIEW_CORNERS),$(BAND_VIEWS)/evb_band_$(corner).lib)
+
+$(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds flow/evb_band/views.tcl $(BAND_SDC)
+	mkdir -p $(BAND_VIEWS)
+	for corner in $(BAND_VIEW_CORNERS); do \
+	  env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp EVB_VIEW_CORNER=$$corner \
+	    EVB_CELL_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib EVB_VIEW_RESULTS=$(BAND_RESULTS) \
+	    EVB_VIEW_SDC=$(abspath $(BAND_SDC)) EVB_VIEW_OUT=$(BAND_VIEWS) \
+	    EVB_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    openroad -no_init -exit -threads 6 flow/evb_band/views.tcl > $(BAND_VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(BAND_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(BAND_RESULTS)/6_final.gds $(BAND_VIEWS)/evb_band.gds
+
+band-views: $(BAND_VIEW_FILES)
 
 # EARLY SIGN-OFF
 band-early: band-place

@@ -38,6 +38,6 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(EVB_ABSTRACT_OUT)
 write_timing_model -library_name evb_band_$corner $::env(EVB_ABSTRACT_OUT)/evb_band_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(EVB_ABSTRACT_OUT)/evb_band.lef
+  write_abstract_lef -bloat_occupied_layers $::env(EVB_ABSTRACT_OUT)/evb_band_abstract.lef
 }
 puts "band_abstract: $corner view of [file tail $::env(EVB_BAND_DB)] written to $::env(EVB_ABSTRACT_OUT)"

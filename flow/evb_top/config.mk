@@ -61,6 +61,12 @@ export EVB_SRAM_STRIP = 100.96
 export EVB_SRAM_UPPER_ORIENT = R0
 export EVB_SRAM_LOWER_ORIENT = MX
 export EVB_SRAM_HALO = 2.0
+# The upper SRAMs have clk1 and addr1[1:0] on their north edge. Flush with the core edge
+# those pins faced the die margin, which the global router cannot reach them through, so
+# rows for their ties stand above them. Two router tiles (13.8 um) keep the top edge
+# offset and put the SRAM tops level with the band tops, so the met5 pair of the north
+# strip feeds these rows too. One tile left a channel without VSS (PDN-0179).
+export EVB_SRAM_NORTH_GAP = 13.8
 export EVB_SRAM_DRIVER = sky130_fd_sc_hd__buf_12
 export EVB_SRAM_PREDRIVER = sky130_fd_sc_hd__buf_4
 export EVB_SOUTH_CHANNEL_LAYER = met3
@@ -69,15 +75,17 @@ export EVB_EAST_PIN_LAYER = met3
 export EVB_TOP_SCAN_CHAINS = 4
 
 export POST_FLOORPLAN_TCL = $(EVB_TOP_FLOW)/floorplan.tcl
-# The shared stitcher numbers chains from 0, where the top's own chains are 8 to 11, so
-# the top's chains are not stitched yet.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export MACRO_PLACEMENT_TCL = $(EVB_TOP_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(EVB_TOP_FLOW)/io_place.tcl
 export TAPCELL_TCL = $(EVB_TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(EVB_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(EVB_TOP_FLOW)/post_pdn.tcl
 export MACRO_PLACE_HALO = $(EVB_SRAM_HALO) $(EVB_SRAM_HALO)
+
+# SCAN
+# The bands own chains 0 to 7, so the top's four chains use scan_in[11:8] and scan_out[11:8].
+export EVB_SCAN_CHAINS = $(EVB_TOP_SCAN_CHAINS)
+export EVB_SCAN_FIRST_CHAIN = 8
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45

@@ -1,4 +1,7 @@
-EVB_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+# Fixed when this file is read, because MAKEFILE_LIST grows with every later include
+ifndef EVB_ROOT
+EVB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP_CONFIG := $(EVB_ROOT)/flow/evb_top/config.mk
@@ -7,8 +10,15 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/sky130hd/evb_top/base
 
 # ORFS runs in an environment of its own, so that settings of other levels cannot reach it.
-TOP_ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
-  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) $(TOP_ORFS_ARGS)
+# The clock tree and routing stages read settings files of their own, which include the
+# earlier ones, so that a routing setting does not rebuild the placement.
+TOP_CTS_CONFIG := $(EVB_ROOT)/flow/evb_top/cts.mk
+TOP_ROUTE_CONFIG := $(EVB_ROOT)/flow/evb_top/route.mk
+TOP_ORFS_WITH = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) $(TOP_ORFS_ARGS)
+TOP_ORFS = $(call TOP_ORFS_WITH,$(TOP_CONFIG))
+TOP_ORFS_CTS = $(call TOP_ORFS_WITH,$(TOP_CTS_CONFIG))
+TOP_ORFS_ROUTE = $(call TOP_ORFS_WITH,$(TOP_ROUTE_CONFIG))
 
 # SRAM RUN-TIME VIEWS
 TOP_SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -42,23 +52,51 @@ top-sum-$(1): $(TOP_SRAM_VIEWS) $(3)
 endef
 
 # BAND VIEWS
-# The band's early abstract for the top, from its placed database (or its database after
-# the tree with BAND_ABSTRACT_SOURCE = 4_cts), one session a corner.
-BAND_ABSTRACT_SOURCE ?= 3_place
-TOP_BAND_DB = $(EVB_ROOT)/build/evb_band/results/sky130hd/evb_band/base/$(BAND_ABSTRACT_SOURCE).odb
+# The top reads its band views from one folder, in one of two forms. Once the band is
+# routed, its own views are copied (BAND_VIEW_SOURCE = routed). Until then an early
+# abstract is written from the band's database after the tree, or its placed one, one
+# session a corner. The placed band has no tree, so its clock pin carries every register
+# (3.7 pF) and its view no insertion delay. Either LEF gets gate areas on its inputs for
+# antenna repair.
+TOP_BAND_ROUTED := $(EVB_ROOT)/build/evb_band/views
+TOP_BAND_RESULTS := $(EVB_ROOT)/build/evb_band/results/sky130hd/evb_band/base
+BAND_VIEW_SOURCE ?= $(if $(wildcard $(TOP_BAND_ROUTED)/evb_band.gds),routed,abstract)
+BAND_ABSTRACT_SOURCE ?= $(if $(wildcard $(TOP_BAND_RESULTS)/4_cts.odb),4_cts,3_place)
+TOP_BAND_DB = $(TOP_BAND_RESULTS)/$(BAND_ABSTRACT_SOURCE).odb
 TOP_BAND_VIEW_DIR := $(TOP_WORK)/band_views
 TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 TOP_ABSTRACT = env -i PATH="$(PATH)" HOME="$(HOME)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
   EVB_BAND_DB=$(TOP_BAND_DB) EVB_BAND_SDC=$(EVB_ROOT)/constraints/evb_band_func.sdc EVB_ABSTRACT_OUT=$(TOP_BAND_VIEW_DIR)
-TOP_ABSTRACT_INPUTS = $(TOP_BAND_DB) $(EVB_ROOT)/constraints/evb_band_func.sdc $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
+TOP_GATE_AREAS = tclsh $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
+
+ifeq ($(BAND_VIEW_SOURCE),routed)
+TOP_ABSTRACT_INPUTS = $(addprefix $(TOP_BAND_ROUTED)/,evb_band.lef evb_band.gds evb_band_ss_100C_1v60.lib \
+  evb_band_tt_025C_1v80.lib evb_band_ff_n40C_1v95.lib) $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
+else
+TOP_ABSTRACT_INPUTS = $(TOP_BAND_DB) $(EVB_ROOT)/constraints/evb_band_func.sdc $(EVB_ROOT)/flow/evb_top/band_abstract.tcl \
+  $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
+endif
 
 $(eval $(call top_stage_sum,band_views,TOP_ABSTRACT_INPUTS))
 
 $(TOP_STAMPS)/band_views.done: $(TOP_STAMPS)/band_views.sum
+	rm -rf $(TOP_BAND_VIEW_DIR)
+	mkdir -p $(TOP_BAND_VIEW_DIR)
+ifeq ($(BAND_VIEW_SOURCE),routed)
+	cp $(TOP_BAND_ROUTED)/evb_band.gds $(TOP_BAND_VIEW_DIR)/evb_band.gds
+	cp $(TOP_BAND_ROUTED)/evb_band_ss_100C_1v60.lib $(TOP_BAND_VIEW_DIR)/evb_band_slow.lib
+	cp $(TOP_BAND_ROUTED)/evb_band_tt_025C_1v80.lib $(TOP_BAND_VIEW_DIR)/evb_band_typical.lib
+	cp $(TOP_BAND_ROUTED)/evb_band_ff_n40C_1v95.lib $(TOP_BAND_VIEW_DIR)/evb_band_fast.lib
+	$(TOP_GATE_AREAS) $(TOP_BAND_ROUTED)/evb_band.lef $(TOP_BAND_VIEW_DIR)/evb_band.lef
+else
 	$(TOP_ABSTRACT) EVB_ABSTRACT_CORNER=slow EVB_ABSTRACT_LIBS=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  openroad -no_init -exit $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
+	$(TOP_ABSTRACT) EVB_ABSTRACT_CORNER=typical EVB_ABSTRACT_LIBS=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  openroad -no_init -exit $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
 	$(TOP_ABSTRACT) EVB_ABSTRACT_CORNER=fast EVB_ABSTRACT_LIBS=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	  openroad -no_init -exit $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
+	$(TOP_GATE_AREAS) $(TOP_BAND_VIEW_DIR)/evb_band_abstract.lef $(TOP_BAND_VIEW_DIR)/evb_band.lef
+endif
 	touch $@
 
 .PHONY: top-band-views
@@ -77,11 +115,21 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(EVB_ROOT)/constraints/evb_top_func.sdc 
   $(TOP_COMMON)/scan_swap.tcl $(addprefix $(TOP_FLOW)/, outline.tcl floorplan.tcl macro_place.tcl io_place.tcl \
   tapcell.tcl pdn.tcl post_pdn.tcl sram_drivers.tcl routing_blockages.tcl)
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_COMMON)/tie_padding.tcl $(TOP_COMMON)/placed_report.tcl \
-  $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/place_resize.tcl
+  $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/port_buffers.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/place_resize.tcl
+
+TOP_CTS_INPUTS = $(TOP_CTS_CONFIG) $(TOP_COMMON)/post_cts.tcl $(TOP_COMMON)/tie_padding.tcl \
+  $(addprefix $(TOP_FLOW)/, cts_prepare.tcl clock_trunk.tcl clock_measure.tcl post_cts.tcl)
+TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) $(addprefix $(TOP_FLOW)/, global_route_setup.tcl hit_buffers.tcl tie_merge.tcl global_route_finish.tcl)
+TOP_ROUTE_INPUTS = $(TOP_ROUTE_CONFIG)
+TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) $(wildcard $(TOP_BAND_VIEW_DIR)/evb_band.gds)
 
 $(eval $(call top_stage_sum,synth,TOP_SYNTH_INPUTS))
 $(eval $(call top_stage_sum,floorplan,TOP_FLOORPLAN_INPUTS,$(TOP_STAMPS)/band_views.done))
 $(eval $(call top_stage_sum,place,TOP_PLACE_INPUTS))
+$(eval $(call top_stage_sum,cts,TOP_CTS_INPUTS))
+$(eval $(call top_stage_sum,grt,TOP_GRT_INPUTS))
+$(eval $(call top_stage_sum,route,TOP_ROUTE_INPUTS))
+$(eval $(call top_stage_sum,final,TOP_FINAL_INPUTS))
 
 # STAGES
 # Synthesis needs no band view, because the band stays a black box. The netlist is read
@@ -103,10 +151,40 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) do-place
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum $(TOP_STAMPS)/place.done
+	$(TOP_ORFS_CTS) clean_cts
+	$(TOP_ORFS_CTS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum $(TOP_STAMPS)/cts.done
+	$(TOP_ORFS_ROUTE) clean_route
+	$(TOP_ORFS_ROUTE) do-5_1_grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
+	$(TOP_ORFS_ROUTE) clean_finish
+	$(TOP_ORFS_ROUTE) do-finish
+	$(TOP_ORFS_ROUTE) do-gds
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed top, with the band views of this build.
+.PHONY: top-early
+top-early: top-place
+	signoff run $(EVB_ROOT)/signoff/evb_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
 
 # FLOORPLAN CHECK
 # Each case under tests/cases/check_floorplan overrides the top settings with a value
@@ -140,3 +218,19 @@ check-floorplan-test:
 	  fi; \
 	done; \
 	exit $$status
+
+# CLOCK ARRIVALS ON THE FINAL LAYOUT
+# Read per corner with the parasitics that sign-off extracted, so run after signoff-top.
+TOP_SIGNOFF_OUT := $(EVB_ROOT)/build/signoff/evb_top
+TOP_CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: top-clock-report
+top-clock-report:
+	for corner in $(TOP_CLOCK_CORNERS); do \
+	  env -i PATH="$(PATH)" HOME="$(HOME)" EVB_ROOT=$(EVB_ROOT) EVB_TOP_FLOW=$(TOP_FLOW) EVB_SRAM=$(TOP_SRAM_NAME) \
+	    EVB_CORNER=$$corner EVB_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef EVB_DB=$(TOP_RESULTS)/6_final.odb \
+	    EVB_REPORT=$(TOP_WORK)/clock_arrivals_$$corner.rpt EVB_CELL_LIBS=$(TOP_CELL_LIBS) \
+	    EVB_SRAM_LIB=$(TOP_SRAM_DIR)/$(TOP_SRAM_NAME)_TT_1p8V_25C.lib EVB_BAND_SLOW_LIB=$(TOP_BAND_VIEW_DIR)/evb_band_slow.lib \
+	    EVB_BAND_TYPICAL_LIB=$(TOP_BAND_VIEW_DIR)/evb_band_typical.lib EVB_BAND_FAST_LIB=$(TOP_BAND_VIEW_DIR)/evb_band_fast.lib \
+	    openroad -no_init -exit -threads 4 $(TOP_FLOW)/final_clocks.tcl || exit 1; \
+	done

@@ -59,9 +59,9 @@ puts [format "macro_place: bands %.2f x %.2f um, pitch %.2f um, south channel %.
   $band_width $band_height $band_pitch [expr {$band_y - $core_ly}]]
 
 # SRAM ARRAY
-# Two columns flush with the east core edge, the upper row flush with the north core
-# edge. The upper pair is in R0 and the lower pair in MX, so that the port 0 data, mask
-# and low address pins face the strip between the rows.
+# Two columns flush with the east core edge, the upper row one router tile below the
+# north core edge. The upper pair is in R0 and the lower pair in MX, so that the port 0
+# data, mask and low address pins face the strip between the rows.
 set srams [macro_instances $::env(EVB_SRAM)]
 if {[llength $srams] != 4} {
   utl::error FLW 902 "expected 4 $::env(EVB_SRAM) instances, found [llength $srams]"
@@ -72,7 +72,7 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 set east_x [expr {$core_ux - $sram_width}]
 set west_x [expr {$east_x - $::env(EVB_SRAM_COLUMN_CHANNEL) - $sram_width}]
-set upper_y [expr {$core_uy - $sram_height}]
+set upper_y [expr {$core_uy - $::env(EVB_SRAM_NORTH_GAP) - $sram_height}]
 set lower_y [expr {$upper_y - $::env(EVB_SRAM_STRIP) - $sram_height}]
 if {$lower_y < $core_ly} {
   utl::error FLW 905 "the SRAM rows with a strip of $::env(EVB_SRAM_STRIP) um do not fit in the core"
