@@ -8,3 +8,10 @@ set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.1
+
+# REPAIR MARGINS
+# Extracted wires load the nets more than the global route estimate does, so the stage's
+# own repair keeps 20% of slew and capacitance in hand. A separate repair after the diodes
+# overflowed its incremental route (GRT-0232) twice.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

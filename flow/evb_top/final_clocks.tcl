@@ -7,6 +7,7 @@ source $::env(EVB_TOP_FLOW)/clock_measure.tcl
 
 # ONE CORNER
 set corner $::env(EVB_CORNER)
+define_corners $corner
 read_liberty $::env(EVB_CELL_LIBS)/sky130_fd_sc_hd__$corner.lib
 read_liberty [band_lib_of $corner]
 read_liberty $::env(EVB_SRAM_LIB)

@@ -59,7 +59,7 @@ puts [format "macro_place: bands %.2f x %.2f um, pitch %.2f um, south channel %.
   $band_width $band_height $band_pitch [expr {$band_y - $core_ly}]]
 
 # SRAM ARRAY
-# Two columns flush with the east core edge, the upper row one router tile below the
+# Two columns flush with the east core edge, the upper row EVB_SRAM_NORTH_GAP below the
 # north core edge. The upper pair is in R0 and the lower pair in MX, so that the port 0
 # data, mask and low address pins face the strip between the rows.
 set srams [macro_instances $::env(EVB_SRAM)]

@@ -1,0 +1,2 @@
+# expect: FAIL sram flush
+export EVB_SRAM_NORTH_GAP = 0
