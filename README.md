@@ -8,52 +8,80 @@ record in four SRAMs for the serializer. It runs at 80 MHz in sky130hd and susta
 one event every 10 cycles while every pixel hits every cycle.
 
 The design has two levels: the band partition `evb_band`, hardened once and placed
-four times, and the top `evb_top` with the merge, the record path, the event buffer
-and the top of the configuration ring.
+four times (`u_band0` to `u_band3`, west to east), and the top `evb_top` with the merge,
+the record path, the event buffer and the top of the configuration ring.
 
-![Top level after placement, bands and SRAMs as macros](runs/pictures/evb_top_placed.png)
+![Top level after placement: four band abstracts in the west, the 2 x 2 SRAM array in the east](runs/pictures/evb_top_placed.png)
 
-The picture shows the top after placement (the four band abstracts in the west, the
-2 x 2 SRAM array in the east). It is not signed off.
+**The design is not signed off.** Both levels have been routed and judged by `signoff`
+once each, and the misses below stand in `signoff/pending`.
 
 ## Targets and results
 
+Figures from layouts rest on the SRAMs' typical-only Liberty, and the top's on an
+abstract of the band after its clock tree, so they are estimates.
+
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| core clock | 12.5 ns at ss_100C_1v60 | band placed WNS +1.56 ns, top placed WNS +2.26 ns (estimate on a placed band abstract) | band placement, top place run 5 | 5a92549 |
-| throughput | one event in 10 cycles | 10 cycles per event | bench `workload` | 5a92549 |
-| latency | at most 20 cycles | 17 cycles, worst band | bench `latency` | 5a92549 |
-| band cells | about 17,000 | 27,997 (K = 3) | band trial synthesis | 5a92549 |
-| band utilization | 54% at the final layout | 49% placed (sized for 54% after tree and repair) | band placement | 5a92549 |
-| die | 4:1 | not yet final | | |
-| static IR drop | 3% over both levels | not run | | |
+| throughput | one event in 10 cycles | 10.0 cycles per event | bench `workload` | 09c5f18 |
+| latency, every band | at most 20 cycles | 17 cycles | bench `latency` | 09c5f18 |
+| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.725 ns | top sign-off run 2 | 204c578 |
+| top hold, func, ff / shift, ss | slack >= 0 | +0.086 ns / **-4.622 ns** | top sign-off run 2 | 204c578 |
+| band setup, func, ss | slack >= 0 | **-0.073 ns** | band sign-off run 1 (RTL before fb24f35) | b8528c2 |
+| band hold, shift, ss | slack >= 0 | **-3.951 ns** | band sign-off run 1 | b8528c2 |
+| band utilization | 54% | 54.5% | band sign-off run 1 | b8528c2 |
+| band channels | at most 20 um | 19.32 um | top floorplan check | 204c578 |
+| die outline | 4:1 | 4209.46 x 1068.96 um, **3.94:1** | top route run 9 | 204c578 |
+| layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands | floorplan check | 204c578 |
+| static IR drop | 3% over both levels | band 0.012%, top 0.16% (top run without the band GDS) | sign-off runs | 204c578 |
+| band DRC, LVS, antennas | clean | clean | band sign-off run 1 | b8528c2 |
+| top DRC, LVS | clean | not run: needs the routed band GDS | | |
+| band cells | about 17,000 | **27,997** synthesized, 32,983 placed (K = 3) | band trial synthesis, sign-off run 1 | 5a92549 |
+| top cells | about 15,000 | 8,563 synthesized, 13,532 placed | top sign-off run 2 | 204c578 |
+| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | bench runs | 09c5f18 |
+| mutants | 85% of 30, 70% of 20 | top 93.3%; **band 73.3%** | mutant runs | 09c5f18 |
 
 ## Status
 
 Closed:
 
-- specification, interface, review table, reference model and vectors;
-- RTL of both levels, with CANDIDATES = 3 set by trial synthesis;
-- self-checking top testbench with workload and latency figures;
-- both levels placed on their floorplans at 12.5 ns.
+- specification with floorplan, clocking, port budgets and bus plan; interface; review
+  table with rows R1 to R9 and S1 to S6, each with its covering run;
+- reference model, vectors and directed model tests;
+- RTL of both levels, CANDIDATES = 3 set by trial synthesis;
+- self-checking top testbench, 12 runs, all passing;
+- both levels through placement on their designed floorplans, scan chains stitched by
+  location (two per band, four at the top);
+- the top routed, filled and streamed to GDS; a routed, clean band GDS of the RTL before
+  commit fb24f35.
 
-Open:
+Open (each in `signoff/pending` or below):
 
-- clock trees, routing, GDS and a full sign-off run of both levels;
-- flat timing across the levels, scan shift simulation, four-state simulation;
-- the band's cell count, 1.6 times the plan.
+- shift-mode hold and port skew at both levels: the ring registers behind the clock mux
+  take their shift clock from the end of the `clk` tree;
+- band setup at the slot clock gates (-0.073 ns) and band electrical limits after the
+  last antenna pass, both on the first routed band;
+- band mutants at 73.3%: survivors in single sorter exchanges;
+- the top's DRC, LVS, power, IR and levels checks, which need the routed band views;
+- the die is 3.94:1 against 4:1;
+- the band's cell count is 1.6 times the plan, and no value of CANDIDATES comes near it;
+- flat timing and the scan shift simulation have run only on pre-route databases.
+
+RTL freeze is not declared yet.
 
 ## Use
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts (in
-`$FLOW_HOME`), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout,
-Magic and Netgen, and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Magic
+and Netgen, and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command |
+| `make test` | the CI test command: model tests, bench and mutants, both levels through placement, early sign-off and floorplan checks |
 | `make band-place`, `make top-place` | each level through placement |
-| `make signoff` | every level to GDS, then `signoff` and the project's own checks |
+| `make band-final`, `make band-views`, `make top-final` | routing, GDS and the band's views for the top |
+| `make signoff` | every level to GDS, then `signoff` on each level and the own checks |
+| `make own-checks` | flat timing, scan shift, four-state simulation and the remaining targets |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
 
 Documents are in `doc/`: the specification with its floorplan and clocking, the
