@@ -89,3 +89,63 @@ Records of the runs named in the last column stand beside this table.
      - 
      - 
      - top_placement
+   * - top
+     - route runs 1 to 7
+     - global route
+     - 
+     - 
+     - 
+     - 4,930 down to 43
+     - 
+     - 
+     - top_route
+   * - top
+     - route run 8
+     - detailed route
+     - +0.627 (flow, at global route)
+     - 0
+     - +0.054 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - top
+     - sign-off run 1 (route run 8)
+     - sign-off
+     - +0.72
+     - 0
+     - -4.638 (shift, ss)
+     - 0
+     - 0
+     - 
+     - top_signoff
+   * - top
+     - sign-off run 2 (route run 9)
+     - sign-off
+     - +0.725
+     - 0
+     - +0.086 (func, ff); -4.622 (shift, ss)
+     - 0
+     - 0
+     - 115,222, 75.3% of the core with macros
+     - top_signoff
+   * - band
+     - route of the RTL before fb24f35
+     - detailed route
+     - +0.16 (flow, at global route)
+     - 0
+     - 
+     - 0
+     - 0
+     - 274,020, 55% of the core
+     - band_route
+   * - band
+     - sign-off run 1 (RTL before fb24f35)
+     - sign-off
+     - -0.073
+     - 
+     - +0.033 (func, ff); -3.951 (shift, ss)
+     - 0
+     - 0
+     - 265,759, 54.5%
+     - band_signoff
