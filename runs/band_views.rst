@@ -1,8 +1,12 @@
 Band views for the top
+======================
+
 
 make band-views writes build/evb_band/views/ from 6_final.odb and the flow's OpenRCX
 parasitics (6_final.spef), one openroad session a corner, each with that corner's Liberty
 alone (flow/evb_band/views.tcl):
+
+::
 
   evb_band.lef                  abstract, met1 to met4 blocked, supply straps as pins
   evb_band_ss_100C_1v60.lib     timing model, slow
@@ -18,6 +22,8 @@ diodes), because the abstract has none and the top's router would otherwise see 
 behind an input.
 
 The first routed band (previous RTL) gave, for result_out[0] at the smallest load:
+
+::
 
   corner   clock to output (rise)
   ss       4.253 ns

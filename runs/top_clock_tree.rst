@@ -1,17 +1,34 @@
 Top clock tree, first runs
+==========================
+
 
 The top's tree is built in three parts (flow/evb_top/cts_prepare.tcl, clock_trunk.tcl):
 
 - Before the tree builder runs, the four band clock pins and the four SRAM clk0 pins are
+
+::
+
   taken off clk, so the builder sees only the top's own registers and clock gates.
+
 - After it, a clkbuf_16 at the clk port (x = 2163.6 um, between band 3 and the top region)
+
+::
+
   feeds two head buffers: one for the register tree, one for a trunk along the south
   channel. The trunk is a small balanced tree: a buffer midway between bands 1 and 2, one
   between bands 0 and 1 and one between bands 2 and 3, and a tap buffer under each band
   clock pin. Every band sees the same five stages.
+
 - Each SRAM clock pin gets a clkbuf_8 beside it, fed from the net that feeds the nearest
+
+::
+
   ungated leaf buffer of the register tree.
+
 - The band pins are aimed at the top registers' mean arrival less the band's insertion
+
+::
+
   delay (mean of the clock tree path arcs on clk in the band's Liberty, slow corner).
   Delay stages go ahead of the early side's head buffer, each cell chosen from six kit
   cells by the gap it leaves.
@@ -23,6 +40,8 @@ Run 1 used the placed band abstract. The placed band has no tree, so its clk pin
 every band register (3.65 pF) and its Liberty gives no insertion delay. The tap buffers
 then took 2.9 ns to drive the pins, the first delay stage chosen for the top side was a
 clkbuf_1 driving the whole register tree, and hold repair inserted 3,821 buffers:
+
+::
 
   clock_trunk: band insertion delay 0.000 ns, band pins -2.917 ns early before balancing
   clock_trunk: top stage 0 as sky130_fd_sc_hd__clkbuf_1 leaves 0.868 ns
@@ -38,6 +57,8 @@ feed clock gates, 1.4 ns early. Only leaves that clock flip-flops with no gate a
 them count now. The balancing loop also alternated sides for eight stages, because it
 kept a stage that overshot:
 
+::
+
   clock_trunk: top stage 1 as sky130_fd_sc_hd__clkbuf_16 leaves 0.144 ns
   clock_trunk: band stage 2 as sky130_fd_sc_hd__clkbuf_16 leaves -0.055 ns
 
@@ -47,6 +68,8 @@ the tree; the flow now sets a setup false path on scan_en, as the band does, bec
 sign-off holds scan_en constant in both modes.
 
 Run 3, band insertion delay 2.002 ns at ss and 0.75 ns at ff (band 4_cts abstract):
+
+::
 
   clock_trunk: band insertion delay 2.002 ns, band pins -0.593 ns early before balancing
   clock_trunk: top stage 0 as sky130_fd_sc_hd__clkdlybuf4s25_1 leaves -0.025 ns
@@ -69,6 +92,8 @@ band), so it must be run again on the routed band views.
 Routed top (run 9 of top_route.txt), read with sign-off's extracted parasitics one corner
 a session (make top-clock-report), band registers taken as pin arrival plus the band's
 insertion delay from its Liberty (2.030 ns ss, 1.128 ns tt, 0.766 ns ff):
+
+::
 
   corner  top registers (mean, range)    SRAM clk0        band pins        band registers
   ss      4.138 ns, 3.929 to 4.541       4.411 to 4.449   2.015 to 2.030   4.045 to 4.060

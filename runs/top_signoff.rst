@@ -1,10 +1,14 @@
 Top sign-off, first runs
+========================
+
 
 Both runs are 'signoff run signoff/evb_top.toml' on the routed top of top_route.txt, with
 the band's abstract after its tree (no band layout) and the SRAMs' typical-only Liberty,
 so timing, power and drop are estimates.
 
 Run 1 (route run 8) failed on:
+
+::
 
   slack       removal/shift  -2.873 ns  ring_rst_n to u_ring_reset_sync/release_stage1/RESET_B
               hold/shift     -4.638 ns  u_ring_top/snapshot[6] to u_ring_top/segment[23]/D, 89 endpoints
@@ -19,14 +23,27 @@ Run 1 (route run 8) failed on:
 Causes and fixes:
 
 - The shift SDC left both resets free, where the plan holds them inactive while a chain
+
+::
+
   shifts. Both are now held at 1 by case analysis in the shift mode.
+
 - repair_design skips test_mode, which both modes hold by case analysis, so its buf_2
+
+::
+
   port buffer drove four bands and the ring controls. It is now a buf_16.
+
 - One tie cell drove all 238 tied west inputs of band 0. Tie cells now take at most 40.
 - Two SRAM outputs went over their limit once the diodes of the last antenna rounds were
+
+::
+
   in. repair_design now keeps 20% of the capacitance limit free.
 
 Run 2 (route run 9, the same tree):
+
+::
 
   check         run 1                       run 2
   slack         6 items, worst -4.638 ns     3 items (hold/shift), worst -4.622 ns
@@ -35,6 +52,8 @@ Run 2 (route run 9, the same tree):
   passed        22 checks                    22 checks
 
 Run 2 slack in ns (setup / hold), 5% derates, extracted parasitics:
+
+::
 
   mode   ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95
   func   +0.725 / +0.439   +3.400 / +0.186   +4.594 / +0.086
@@ -48,16 +67,31 @@ the core with the macros, clock latency 5.65 ns (ring_clk, ss), clk mean arrival
 What is left:
 
 - Shift mode clocks the ring registers through u_ring_top/u_ring_clock_mux. The tree
+
+::
+
   builder hung the mux's clk input after the whole register tree and built the ring
   tree behind the mux, so in shift mode those registers see clk at 9.2 ns at ss against a
   mean of 4.45 ns. That is both the hold miss from the status snapshot into the ring
   segment and the port skew. The mux input must be fed from the trunk at the arrival that
   puts the ring registers on the mean, as the band pins are.
+
 - u_sram/u_sram2/dout0[0] drives 95 um of wire to the repair buffer wire3704 and a diode,
+
+::
+
   0.47 fF over the limit. The buffer has to stand at the pin.
+
 - Leaf clknet_4_0_0_clk_regs spans 250 um from u_ring_top/band_reset_register in the
+
+::
+
   south channel to the reset synchronizers, 156 ps at tt on its far pins.
+
 - drc, lvs, power, ir and levels wait for the routed band and its GDS. With the band's
+
+::
+
   GDS line taken out of a scratch copy of the configuration, power read 35.07 mW (SRAMs
   and bands 24.95 mW of it) and the static drop 0.161% (2.90 mV) of the top's 1.5%, fed at both ends of the 39 met5 straps
   of each net. Both count the band only by its abstract's Liberty.

@@ -1,8 +1,12 @@
 Top global routing, first runs
+==============================
+
 
 Global routing on met1 to met5, with met5 obstructed for signals over every band. All
 runs start from the same tree (CTS run 3 of top_cts.txt) except the last, which follows
 a floorplan change. Overflow is the router's total after its 30 extra iterations.
+
+::
 
   run  change                                         overflow   where
   1    stock adjustments 0.6/0.45/0.2/0.15/0.15       stopped    band 0 (11,397 tiles), SRAM strip
@@ -20,6 +24,8 @@ Run 1. Synthesis gives each tied macro input a tie cell of its own. Band 0's 238
 west inputs (result_in, presence_west_in, adjacent_west_in) face the die edge, and the
 placer put their ties as far as 1.6 mm away:
 
+::
+
   net144   u_band0 result_in[18]    u_band0_145 conb_1 LO at 1620.12 783.36
 
 The router ran these nets across all four band outlines, where it has no capacity. The
@@ -33,6 +39,8 @@ was 61 um. The bands and the north strip were then free of overflow.
 
 Run 3. One net took 200 tracks in every tile along its path across u_sram1:
 
+::
+
   Horizontal 0 200 200 3539.7 738.3 ... net:net3688
 
 It is a ring_clk wire buffered by the tree builder (wire3700 to wire3701, buf_16), with
@@ -45,6 +53,8 @@ and addr1[1:0] of the upper SRAMs, which sit on the SRAMs' north edge, flush wit
 north core edge. The router could not reach them from the die margin above, and the
 incremental route after repair then stops:
 
+::
+
   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 Neither allowing the congestion nor a grid shifted to end a tile row at the SRAM edges
@@ -53,6 +63,8 @@ core edge, which keeps its top edge offset and leaves a row above it for these t
 same pins will carry the clock once clk1 is tied to clk.
 
 Run 8 (make top-grt from the floorplan on, 9 min 32 s) routed globally with no overflow:
+
+::
 
   Total           902458         97634           10.82%             0 /  0 /  0
 
@@ -63,6 +75,8 @@ router's repair.
 Detailed routing of run 8 took 16 min 13 s on 4 threads. The first pass ended clean in
 six iterations (7,729, 4,494, 3,784, 256, 2, 0 violations), then five antenna rounds
 added 944, 21, 25, 22 and 11 diodes, each followed by a routing pass that ended clean:
+
+::
 
   [INFO ANT-0002] Found 0 net violations.
   [INFO ANT-0001] Found 0 pin violations.
@@ -75,6 +89,8 @@ routed, so the merge leaves evb_band empty (GDS_ALLOW_EMPTY).
 
 The final report read its own SPEF with warnings on nets named like an instance (the
 band 0 tie net and several trunk nets):
+
+::
 
   [WARNING STA-1652] .../6_final.spef line 642187, pin tie_u_band0_west_lo:1160 not found.
 
@@ -94,6 +110,8 @@ iterations, then 927 and 4 diodes with two more passes, 0 violations and 0 anten
 violations at the end. 714,874 um of wire, 87,396 vias, 1,911 diodes. Of the antenna
 violations, nearly a thousand show up only after the first detailed route in both runs,
 although global routing repaired with a ratio margin of 30%.
+
+::
 
   run   overflow  DRT violations  antenna  diodes  wire (um)  setup ss (sign-off)  hold
   8     0         0               0        1,844   711,283    +0.890 ns            -4.638 ns (shift)

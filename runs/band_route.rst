@@ -1,4 +1,6 @@
 Band routing, CANDIDATES = 3
+============================
+
 
 make band-grt runs global routing from 4_cts.odb, make band-route the detailed router
 from 5_1_grt.odb. Layers met1 to met4, clocks on met3 and met4.
@@ -7,6 +9,8 @@ Global routing
 
 The first run set 0.6, 0.45, 0.2 and 0.15 on met1 to met4 in PRE_GLOBAL_ROUTE_TCL.
 It did not converge:
+
+::
 
   met1  Horizontal  135513  47437  64.99%
   met2  Vertical    139800  74730  46.55%
@@ -17,12 +21,16 @@ The overflow was vertical, in two bands across the whole width (y 100 to 200 um 
 400 to 500 um), so met2 was short. We stopped the run and routed the tree database
 alone in three sessions, without repair:
 
+::
+
   met1  met2  met3  met4   met2 resource   extra iterations   overflow   wire um
   0.2   0.2   0.2   0.2    107,424         9                  0          1,889,378
   0.6   0.3   0.2   0.1     91,785         22                 0          1,959,551
   0.5   0.2   0.2   0.1    107,424         7                  0          1,862,565
 
 The flow uses the third row. In the flow, with repair and antennas:
+
+::
 
   met1   65506  42667  65.13%   0 / 0 / 0
   met2  107424  81469  75.84%   0 / 0 / 0
@@ -35,6 +43,8 @@ Repair at global route resized 10 cells, added 1 buffer and 16 hold buffers, and
 at a worst setup slack of +0.16 ns (flow SDC, ss). The stock antenna pass inserted 623
 diodes and the pass with a ratio margin of 30 another 1,320, leaving no violation:
 
+::
+
   [INFO GRT-0015] Inserted 825 diodes.
   ...
   [INFO ANT-0002] Found 0 net violations.
@@ -42,6 +52,8 @@ diodes and the pass with a ratio margin of 30 another 1,320, leaving no violatio
 Detailed routing of that database (first RTL) took 1,754 s to zero violations in 9
 iterations (19,838 after the first, 740 after the fifth), and then two antenna rounds
 of 44 and 3 diodes with a new detailed route each, 2,403 s in all:
+
+::
 
   [INFO DRT-0199]   Number of violations = 0.
   Total wire length = 1426595 um.
@@ -57,6 +69,8 @@ Current RTL
 The RTL changed under the run (clock gates open in reset), so the band was built again.
 With the same settings the new placement did not route globally:
 
+::
+
   met2  107424  90509  84.25%   2 / 12 / 1398
   Total 310077 215436  69.48%  20 / 23 / 3674
   [ERROR GRT-0116]
@@ -68,6 +82,8 @@ of u_input and the ring trims (pixel_trim). The placer had seen it too (GPL-0042
 iterations, so we lowered PLACE_DENSITY from 0.60 to 0.52 instead. Placed slack went up
 from +1.06 to +1.40 ns, and global routing converged:
 
+::
+
   met1   65465  42005  64.16%  0 / 0 / 0
   met2  107424  82566  76.86%  0 / 0 / 0
   met3   78736  37903  48.14%  0 / 0 / 0
@@ -77,11 +93,15 @@ The post-route hook then failed twice. With an electrical repair (repair_design 
 margins and an incremental route) after the 30% antenna pass, and again with it ahead of
 that pass but after the stage's own diodes, the incremental route stopped:
 
+::
+
   [INFO GRT-0015] Inserted 1151 diodes.
   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
 The margins now go to the stage's own repair instead (SLEW_MARGIN and CAP_MARGIN set in
 PRE_GLOBAL_ROUTE_TCL), which runs before any diode:
+
+::
 
   repair_design -verbose -cap_margin 20 -slew_margin 20
   [INFO RSZ-0034] Found 37 slew violations.
@@ -90,6 +110,8 @@ PRE_GLOBAL_ROUTE_TCL), which runs before any diode:
 
 The post-route hook then kept only the antenna pass, and that failed the same way:
 
+::
+
   [INFO GRT-0012] Found 303 antenna violations.
   [INFO GRT-0015] Inserted 1102 diodes.
   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
@@ -97,6 +119,8 @@ The post-route hook then kept only the antenna pass, and that failed the same wa
 The stage's own antenna pass (no margin) had already inserted 939 diodes and left no
 violation, so the hook's pass now keeps a 10% margin instead of 30%. With that, global
 routing of the current RTL completed in 312 s:
+
+::
 
   met1   65465  42005  64.16%  0 / 0 / 0
   met2  107424  82566  76.86%  0 / 0 / 0

@@ -1,4 +1,6 @@
 Top floorplan, first runs
+=========================
+
 
 The top floorplan was built on the band's early abstract, written by flow/evb_top
 from the band's placed database (3_place, 540.96 x 1009.12 um) with one corner loaded
@@ -6,6 +8,8 @@ per session. All figures below rest on that abstract and on the SRAMs' typical-o
 Liberty, so they are estimates.
 
 Outline and regions, as built:
+
+::
 
   die                      4283.06 x 1082.56 um (ratio 3.956)
   core                     5.52 5.44 to 4277.54 1077.12
@@ -20,6 +24,8 @@ Outline and regions, as built:
 
 PDN-0179 in the first PDN run. With single met5 straps, the only strap in the north
 strip was VDD, and pdngen stopped:
+
+::
 
   [WARNING PDN-0178] Remaining channel (5.5200, 1065.8200) - (2238.6300, 1077.3600) on met4 for nets: VDD
   [ERROR PDN-0179] Unable to repair all channels.
@@ -37,6 +43,8 @@ fitted to the strip (two tracks).
 
 Floorplan check on the placed database (make top-check-floorplan): 31 passed, 1 failed.
 
+::
+
   PASS south channel: 54.40 um, 80 met3 tracks, 60 usable, at most 28 nets along it (x = 547.5 um)
   PASS sram top edges: 0.72 0.72 0.72 0.72 um above a multiple of 6.9 um
   PASS sram pin drivers: 52 of 52 addr0 and wmask0 pins with a fixed, kept driver within 10 um
@@ -45,6 +53,8 @@ Floorplan check on the placed database (make top-check-floorplan): 31 passed, 1 
 
 The scan fail is real: the shared stitcher numbers its chains from 0, so the top's
 chains 8 to 11 are not stitched yet. Bad inputs (make check-floorplan-test):
+
+::
 
   PASS band_channel_30.mk: FAIL band channels: 19.32 19.32 19.32 um between bands, setting 30.0, limit 20.0
   PASS sram_lower_r0.mk: FAIL sram orientation lower: MX, setting R0, required MX

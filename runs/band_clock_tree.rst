@@ -1,4 +1,6 @@
 Band clock tree, CANDIDATES = 3
+===============================
+
 
 The shared stitcher (flow/common/scan_stitch.tcl) now reads EVB_SCAN_FIRST_CHAIN, the port index of its chain 0 (default 0, which leaves the band unchanged). The top sets it to 8 to stitch its own chains on scan_in[11:8] and scan_out[11:8].
 The stitcher change left the placed band as it was: 3_5_place_dp.odb has the same sha1 (a63e86500675...) before and after.
@@ -13,6 +15,8 @@ Stock tree (first RTL)
 Measured on 4_cts.odb with placement parasitics, one corner a session, arrivals at the
 register clock pins. Port registers are those reached from an input or reaching an
 output through logic alone (1,114 of them).
+
+::
 
   corner   clk mean   spread          worst port register   clock pin slew
   tt       2.143 ns   1.954..2.365    +0.222 ns             192 ps (6 pins over 140)
@@ -29,6 +33,8 @@ coarsely: the slot gates' clock pins arrive between 2.70 and 3.20 ns at ss, so s
 
 Builder options tried on the same placement (ss, 300 ps bound):
 
+::
+
   options                                                   port registers over   tt slew max
   stock                                                     21                    192 ps
   diameters 50, -balance_levels                             19                    245 ps
@@ -37,6 +43,8 @@ Builder options tried on the same placement (ss, 300 ps bound):
 Both made it worse, so the stock tree stays and the hook repairs it.
 
 Sign-off on the first routed band (first RTL) then showed the ring clock mux:
+
+::
 
   fail port_skew/shift/ss_100C_1v60/clk: 4.6485 ns (at most 1),
        u_ring_segment.ring_shift_register[82]$_DFF_PP0_/CLK at 8.773, mean 4.124
@@ -48,6 +56,8 @@ delaybuf_15, 1.6 ns at ff), so in shift mode the ring registers got the whole cl
 and then their own. The flow never sees this, because it times the functional mode only.
 
 The hook now runs these steps, each a script in flow/common:
+
+::
 
   clock_mux_root.tcl  The mux input moves onto the clk port net and the 16 orphaned
                       delay buffers go. Both mux inputs then get a clkbuf_8 beside their
@@ -71,6 +81,8 @@ parent brought them to +0.18 ns.
 
 Current tree, 4_cts.odb (30 nets split, 10 gates delayed, 3 parents split):
 
+::
+
   corner   clk mean   spread          port registers         clock pin slew   ring_clk mean
   tt       2.250 ns   2.065..2.433    -0.185..+0.145 ns      121 ps           1.809 ns
   ss       3.976 ns   3.685..4.332    -0.291..+0.218 ns      181 ps           3.257 ns
@@ -81,6 +93,8 @@ that bound has 9 ps to spare before routing. In shift mode the ring registers no
 clk about 0.7 ns before the core mean at ss, against a bound of 1 ns.
 
 Timing repair after the tree, with SETUP_SLACK_MARGIN 0.3:
+
+::
 
   [INFO RSZ-0094] Found 31 endpoints with setup violations.
     final | 0 | 8 | 0 | 0 | 0 | +0.0% | 0.181 | -11.9 | 0.0 | 3 | u_slots/g_slot\[14\].u_gate.u_gate/GATE

@@ -1,10 +1,14 @@
 Band sign-off
+=============
+
 
 First routed band (RTL before the clock gates opened in reset)
 
 While the rebuild for the new RTL ran, the first routed database was saved under
 build/evb_band/snapshot_oldrtl and judged there (signoff run ... -D results=...).
 The run took 9 minutes.
+
+::
 
   PASS  lock design size structure grid placement antenna equiv parasitics corners
         routing exceptions constrained sdc bench coverage gatesim power ir drc lvs
@@ -29,20 +33,37 @@ The run took 9 minutes.
 Causes and fixes for the next run:
 
 - crossings: the copy enable comes in on config_copy, and the synchroniser it follows is
+
+::
+
   in the top. The band alone cannot show it, so the entry's scheme is now "other", with
   the reason.
+
 - electrical: the antenna pass with a 30% margin added 1,320 diodes after the stage's own
+
+::
+
   repair, and the extracted wires load more than the estimate (place2511 drives
   267 fF). The post-route hook now runs repair_design with 20% slew and capacitance
   margins after the diodes, with an incremental global route.
+
 - hold and port skew in shift: the ring clock mux took clk from the end of the clk tree
+
+::
+
   (see the clock tree notes). Fixed by clock_mux_root.tcl. The output hold misses in
   shift come from the same cause, because the late ring registers moved the mean.
+
 - setup at the slot gates: repaired with 0.3 ns of margin after the tree instead of 0.1.
 - port skew in func at g_slot[0]: the late gate now takes its clock one delay buffer
+
+::
+
   earlier.
 
 Figures of that run (sign-off's own extraction, one corner a session):
+
+::
 
   mode/corner     setup ns   hold ns
   func ss         -0.073     +0.054

@@ -1,7 +1,11 @@
 Band floorplan, CANDIDATES = 3
+==============================
+
 
 The outline is sized so that cells fill 54% of the core at the end of the flow. We
 start from the synthesized area and add what the flow adds before then:
+
+::
 
   synthesized cells                          199,254 um2
   scan twins of 4,611 flip-flops (+6.26 um2 each, +7.51 for the 52 set flops)
@@ -17,6 +21,8 @@ bands. Then 4 w + 80 + 2030 = 4 (h + 60), so a band's height is its width plus 4
 um. With a core margin of 4.60 um (10 sites) east and west and 5.44 um (two rows)
 north and south, that gives:
 
+::
+
   DIE_AREA  0 0 522.56 990.08         (568 met4 pitches by 364 rows)
   CORE_AREA 4.60 5.44 517.96 984.64   (1,116 sites by 360 rows, 502,682 um2)
 
@@ -24,6 +30,8 @@ The top's die then becomes 4,200 by 1,050 um instead of 3,860 by 965. The top's
 config.mk still assumes a band of 434.24 by 905.76 um.
 
 Utilization as the flow goes (OpenROAD's design area over the core):
+
+::
 
   synthesized                      199,265 um2   40%
   after the scan swap              228,176 um2   45%
@@ -33,6 +41,8 @@ Utilization as the flow goes (OpenROAD's design area over the core):
   after its hold repair            +1.3%         54%
 
 Pins (3_place.odb):
+
+::
 
   edge   layer  pins  order and place
   north  met2   464   pixel 0 to 15 from west to east, each pixel's valid, time[17:0] and
@@ -55,6 +65,8 @@ Pins (3_place.odb):
 
 A port that the pin plan does not name stops the floorplan. That was seen once on a
 scratch netlist with an extra input:
+
+::
 
   Error: floorplan.tcl, 117 port extra_port has no place in the pin plan
 
