@@ -476,7 +476,9 @@ and repair and the clock tree about 7 points, so the core is
 with four bands, three 20 um channels, a 20 um gap to the top region of 2,030 um,
 and about 60 um of channels north and south of the bands, so a band's height is its
 width plus 467.5 um. The band die is 522.56 x 990.08 um, with its edges on the met4
-and row grids.
+and row grids. The top's die came out at 4,209.46 x 1,068.96 um (3.94:1), because the
+upper SRAM row moved one router tile below the north core edge to let the router reach
+its north pins. The 4:1 outline is not met yet.
 
 * The bands sit in a row from the west edge of the die, 19.32 um apart (21 met2
   pitches). Their hit pins face a north strip of 13.6 um that holds the port
@@ -532,9 +534,11 @@ Clocking
 the south channel to the four band clock pins and east into the top. The top's tree
 to each band pin is shortened by that band's insertion delay from its pin to its
 registers, so band registers, top registers and SRAM clock pins share one mean
-arrival. The SRAM clock pins hang on the register tree. ``ring_clk`` enters on the
-east edge and reaches the ring registers of the top and, along the south channel,
-of every band, behind each level's ``evb_clock_mux``. In scan shift the tester drives
+arrival. The SRAM clock pins hang on the register tree, each behind a clock buffer of
+its own beside the pin. ``ring_clk`` enters on the east edge and reaches the ring
+registers of the top and, along the south channel, of every band, behind each level's
+``evb_clock_mux``. The mux takes ``clk`` from the port, not from the end of the ``clk``
+tree, so that in scan shift the ring registers sit near the mean arrival. In scan shift the tester drives
 ``ring_clk`` with the shift clock, because the band's timing view times its ring
 registers from its ``ring_clk`` pin.
 

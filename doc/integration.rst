@@ -1,0 +1,69 @@
+Whetstone-EVB integration notes
+===============================
+
+These notes are for the chip team that places ``evb_top`` beside the front ends and
+the serializer. The block's behaviour is in the Whetstone-EVB specification and its
+ports in the Whetstone-EVB interface.
+
+Hand-off views
+--------------
+
+``make signoff`` builds every view from the repository. The files below are written
+into ``build/`` and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - top GDS, with the band and SRAM layouts merged
+     - ``build/evb_top/results/sky130hd/evb_top/base/6_final.gds``
+     - ``make top-final``
+   * - band abstract (LEF, Liberty per corner, GDS)
+     - ``build/evb_band/views/``
+     - ``make band-views``
+   * - netlists
+     - ``1_2_yosys.v`` and ``6_final.v`` of each level
+     - the flows
+   * - parasitics
+     - ``parasitics/CORNER.spef`` under each level's sign-off folder
+     - ``signoff run``
+   * - constraints
+     - ``constraints/evb_top_func.sdc``, ``constraints/evb_top_shift.sdc``
+     - committed
+
+Each band Liberty view is written in a session of its own with one corner loaded, so
+the fast view carries the fast clock-to-output.
+
+Placement at the chip level
+---------------------------
+
+* The hit ports lie on the north edge, each above its band's own hit pin. The front
+  ends should deliver their registered hits from that edge.
+* The event and ring ports lie on the east edge, inside the strip between the SRAM
+  rows, facing the serializer.
+* ``clk`` enters on the south edge at the boundary between band 3 and the top region,
+  together with ``rst_n``, ``scan_en`` and ``test_mode``. Each band's scan ports lie
+  below that band.
+* Met5 carries the block's horizontal core grid over the whole die. The chip's supply
+  is expected at both ends of every met5 strap (the west and east die edges), which is
+  how the top's IR drop was computed.
+* No signal may run on met5 over a band.
+
+Timing at the boundary
+----------------------
+
+* The port budgets are the requirements' (hits 5.0 ns, event port 5.6 ns, ring 20 ns
+  on ``ring_clk``, every other port 5.0 ns), counted from the mean arrival of ``clk``
+  at the block's registers. At ss the mean arrival of the top's registers is about
+  4.1 ns after the ``clk`` pin, so the chip's clock tree should reach the ``clk`` pin
+  about that much earlier than the front-end and serializer registers.
+* ``ring_clk`` is asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are
+  asynchronous and synchronized inside.
+* In scan shift the tester drives ``ring_clk`` with the shift clock as well.
+* The SRAMs' ``addr0`` and ``wmask0`` pins have a 0.04 ns slew limit in their Liberty,
+  which no kit cell meets at the slow corner. Each pin has its own buf_12 against it,
+  and the slews measured after placement are 0.057 to 0.060 ns at ss and 0.02 to
+  0.03 ns at ff. The macros have only a typical Liberty, so every figure that involves
+  them is an estimate.
