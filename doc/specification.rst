@@ -537,8 +537,10 @@ registers, so band registers, top registers and SRAM clock pins share one mean
 arrival. The SRAM clock pins hang on the register tree, each behind a clock buffer of
 its own beside the pin. ``ring_clk`` enters on the east edge and reaches the ring
 registers of the top and, along the south channel, of every band, behind each level's
-``evb_clock_mux``. The mux takes ``clk`` from the port, not from the end of the ``clk``
-tree, so that in scan shift the ring registers sit near the mean arrival. In scan shift the tester drives
+``evb_clock_mux``. In the band the mux takes ``clk`` from the port, not from the end
+of the ``clk`` tree, so that in scan shift the ring registers sit near the mean
+arrival. The top's mux still takes it from the end of the tree, which leaves the top's
+ring registers 4.8 ns late in scan shift. In scan shift the tester drives
 ``ring_clk`` with the shift clock, because the band's timing view times its ring
 registers from its ``ring_clk`` pin.
 
