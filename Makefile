@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 BUILD := build
 
-.PHONY: all test model-test cases band top signoff signoff-band signoff-top early clean
+.PHONY: all test model-test cases signoff signoff-band signoff-top pictures clean
 
 all: band-place top-place
 
@@ -42,6 +42,18 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "misses: $$(cat $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
+
+# LAYOUT PICTURES
+# Small PNGs for the README and runs/, from each level's latest database.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl
+BAND_PICTURE_DB ?= build/evb_band/results/sky130hd/evb_band/base/3_place.odb
+TOP_PICTURE_DB ?= build/evb_top/results/sky130hd/evb_top/base/6_final.odb
+
+pictures:
+	PICTURE_ODB=$(BAND_PICTURE_DB) PICTURE_PNG=$(BUILD)/band_picture.png $(PICTURE)
+	convert $(BUILD)/band_picture.png -resize 400x -colors 64 runs/pictures/evb_band.png
+	PICTURE_ODB=$(TOP_PICTURE_DB) PICTURE_PNG=$(BUILD)/top_picture.png $(PICTURE)
+	convert $(BUILD)/top_picture.png -colors 64 runs/pictures/evb_top.png
 
 clean:
 	rm -rf $(BUILD)/evb_band $(BUILD)/evb_top $(BUILD)/signoff $(BUILD)/ci

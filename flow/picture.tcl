@@ -1,7 +1,6 @@
-# Usage: QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl, with PICTURE_ODB and PICTURE_PNG set
 read_db $::env(PICTURE_ODB)
 
-gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/*" visible true
 
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

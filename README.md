@@ -11,7 +11,7 @@ The design has two levels: the band partition `evb_band`, hardened once and plac
 four times (`u_band0` to `u_band3`, west to east), and the top `evb_top` with the merge,
 the record path, the event buffer and the top of the configuration ring.
 
-![Top level after placement: four band abstracts in the west, the 2 x 2 SRAM array in the east](runs/pictures/evb_top_placed.png)
+![Routed top: the four band abstracts in the west, the 2 x 2 SRAM array with its strip in the east, the met4 and met5 grid over all](runs/pictures/evb_top.png)
 
 **The design is not signed off.** Both levels have been routed and judged by `signoff`
 once each, and the misses below stand in `signoff/pending`.
@@ -83,6 +83,7 @@ and Netgen, and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 | `make signoff` | every level to GDS, then `signoff` on each level and the own checks |
 | `make own-checks` | flat timing, scan shift, four-state simulation and the remaining targets |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
+| `make pictures` | redraws the layout pictures in `runs/pictures` |
 
 Documents are in `doc/`: the specification with its floorplan and clocking, the
 interface, and the design review. Runs are recorded in `runs/`.
