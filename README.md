@@ -38,8 +38,8 @@ abstract of the band after its clock tree, so they are estimates.
 | top DRC, LVS | clean | not run: needs the routed band GDS | | |
 | band cells | about 17,000 | **27,997** synthesized, 32,983 placed (K = 3) | band trial synthesis, sign-off run 1 | 5a92549 |
 | top cells | about 15,000 | 8,563 synthesized, 13,532 placed | top sign-off run 2 | 204c578 |
-| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | bench runs | 09c5f18 |
-| mutants | 85% of 30, 70% of 20 | top 93.3%; **band 73.3%** | mutant runs | 09c5f18 |
+| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | bench runs | 5e1a804 |
+| mutants | 85% of 30, 70% of 20 | top 28 of 30 and 20 of 20; **band 24 of 30** and 18 of 20 | mutant runs | 5e1a804 |
 
 ## Status
 
@@ -61,7 +61,7 @@ Open (each in `signoff/pending` or below):
   take their shift clock from the end of the `clk` tree;
 - band setup at the slot clock gates (-0.073 ns) and band electrical limits after the
   last antenna pass, both on the first routed band;
-- band mutants at 73.3%: survivors in single sorter exchanges;
+- band mutants at 24 of 30: survivors in single sorter exchanges and one chain station bit that no top port shows;
 - the top's DRC, LVS, power, IR and levels checks, which need the routed band views;
 - the die is 3.94:1 against 4:1;
 - the band's cell count is 1.6 times the plan, and no value of CANDIDATES comes near it;
