@@ -13,8 +13,8 @@ the record path, the event buffer and the top of the configuration ring.
 
 ![Routed top: the four band abstracts in the west, the 2 x 2 SRAM array with its strip in the east, the met4 and met5 grid over all](runs/pictures/evb_top.png)
 
-**The design is not signed off.** Both levels have been routed and judged by `signoff`
-once each, and the misses below stand in `signoff/pending`.
+**The design is not signed off.** Both levels have been routed and judged by `signoff`,
+and the misses below stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -52,8 +52,8 @@ Closed:
 - self-checking top testbench, 12 runs, all passing;
 - both levels through placement on their designed floorplans, scan chains stitched by
   location (two per band, four at the top);
-- the top routed, filled and streamed to GDS; a routed, clean band GDS of the RTL before
-  commit fb24f35.
+- the top routed, filled and streamed to GDS; a routed band GDS with clean DRC, LVS and
+  antennas, of the RTL before commit fb24f35.
 
 Open (each in `signoff/pending` or below):
 
@@ -65,6 +65,8 @@ Open (each in `signoff/pending` or below):
 - the top's DRC, LVS, power, IR and levels checks, which need the routed band views;
 - the die is 3.94:1 against 4:1;
 - the band's cell count is 1.6 times the plan, and no value of CANDIDATES comes near it;
+- the band on the current RTL is routed only globally (`make band-final band-views`
+  continues it), and the top has not been routed again on those views;
 - flat timing and the scan shift simulation have run only on pre-route databases.
 
 RTL freeze is not declared yet.
