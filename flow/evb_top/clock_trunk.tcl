@@ -206,13 +206,17 @@ proc band_gap {insertion} {
   return [expr {$top - $insertion - [tcl::mathop::+ {*}$pins] / [llength $pins]}]
 }
 
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# The ring clock mux's tap loads the register tree, so it is made before the balance.
+source $::env(EVB_TOP_FLOW)/ring_clock_tap.tcl
+
 set insertion [band_insertion $::env(EVB_BAND_SLOW_LIB)]
 set candidates {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 set tolerance 0.03
 
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 set gap [band_gap $insertion]
 puts [format "clock_trunk: band insertion delay %.3f ns, band pins %.3f ns early before balancing" $insertion $gap]
 set stages 0

@@ -7,3 +7,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(EVB_TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(EVB_TOP_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
+
+# The ring clock mux input is moved up the clk tree to where the ring registers meet the
+# top's mean in shift mode (ring_clock_tap.tcl).
+export EVB_RING_CLOCK_MUX = u_ring_top/u_ring_clock_mux/u_mux
+
+# Clock nets whose register pins see more than 150 ps at the slow corner are split in two
+# (about 100 ps at the typical corner, against sign-off's 150 ps there). One leaf that
+# spanned 250 um of the south channel read 156 ps at the typical corner.
+export EVB_CLOCK_SPLIT_SLEW = 0.15

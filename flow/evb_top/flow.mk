@@ -56,8 +56,8 @@ endef
 # routed, its own views are copied (BAND_VIEW_SOURCE = routed). Until then an early
 # abstract is written from the band's database after the tree, or its placed one, one
 # session a corner. The placed band has no tree, so its clock pin carries every register
-# (3.7 pF) and its view no insertion delay. Either LEF gets gate areas on its inputs for
-# antenna repair.
+# (3.7 pF) and its view no insertion delay. An early abstract's LEF gets gate areas on its
+# inputs for antenna repair. The routed band's LEF carries the figures of its own pins.
 TOP_BAND_ROUTED := $(EVB_ROOT)/build/evb_band/views
 TOP_BAND_RESULTS := $(EVB_ROOT)/build/evb_band/results/sky130hd/evb_band/base
 BAND_VIEW_SOURCE ?= $(if $(wildcard $(TOP_BAND_ROUTED)/evb_band.gds),routed,abstract)
@@ -87,7 +87,7 @@ ifeq ($(BAND_VIEW_SOURCE),routed)
 	cp $(TOP_BAND_ROUTED)/evb_band_ss_100C_1v60.lib $(TOP_BAND_VIEW_DIR)/evb_band_slow.lib
 	cp $(TOP_BAND_ROUTED)/evb_band_tt_025C_1v80.lib $(TOP_BAND_VIEW_DIR)/evb_band_typical.lib
 	cp $(TOP_BAND_ROUTED)/evb_band_ff_n40C_1v95.lib $(TOP_BAND_VIEW_DIR)/evb_band_fast.lib
-	$(TOP_GATE_AREAS) $(TOP_BAND_ROUTED)/evb_band.lef $(TOP_BAND_VIEW_DIR)/evb_band.lef
+	cp $(TOP_BAND_ROUTED)/evb_band.lef $(TOP_BAND_VIEW_DIR)/evb_band.lef
 else
 	$(TOP_ABSTRACT) EVB_ABSTRACT_CORNER=slow EVB_ABSTRACT_LIBS=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	  openroad -no_init -exit $(EVB_ROOT)/flow/evb_top/band_abstract.tcl
@@ -118,7 +118,8 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_COMMON)/tie_padding.tcl $(TOP_COMMON)/p
   $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/port_buffers.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/place_resize.tcl
 
 TOP_CTS_INPUTS = $(TOP_CTS_CONFIG) $(TOP_COMMON)/post_cts.tcl $(TOP_COMMON)/tie_padding.tcl \
-  $(addprefix $(TOP_FLOW)/, cts_prepare.tcl clock_trunk.tcl clock_measure.tcl post_cts.tcl)
+  $(addprefix $(TOP_FLOW)/, cts_prepare.tcl clock_trunk.tcl clock_measure.tcl ring_clock_tap.tcl post_cts.tcl) \
+  $(TOP_COMMON)/clock_split.tcl
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) $(addprefix $(TOP_FLOW)/, global_route_setup.tcl hit_buffers.tcl tie_merge.tcl global_route_finish.tcl)
 TOP_ROUTE_INPUTS = $(TOP_ROUTE_CONFIG)
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) $(wildcard $(TOP_BAND_VIEW_DIR)/evb_band.gds)
