@@ -43,8 +43,8 @@ export SYNTH_BLACKBOXES = evb_band
 
 # FLOORPLAN
 # The outline follows the band's LEF (outline.tcl). Across: 5.52 um margin, four bands with
-# three 19.32 um channels, a 20 um gap and a top region of 2,030 um, whose east 1,426.46 um
-# hold the SRAM columns and their 60.26 um channel. Upwards: 5.44 um margin, a south channel
+# three 19.32 um channels, a 20 um gap and a top region of 2,096.92 um, which makes the die
+# 4:1 and whose east 1,426.46 um hold the SRAM columns and their 60.26 um channel. Upwards: 5.44 um margin, a south channel
 # of at least 43.52 um, the band, a north strip of 13.6 um for the hit port buffers and
 # 5.44 um margin. The core top lies 0.4 to 1.2 um above a multiple of 6.9 um, and a strip of
 # 100.96 um puts the lower SRAM row's top edge at the same offset.
@@ -69,6 +69,7 @@ export EVB_SRAM_HALO = 2.0
 export EVB_SRAM_NORTH_GAP = 13.8
 export EVB_SRAM_DRIVER = sky130_fd_sc_hd__buf_12
 export EVB_SRAM_PREDRIVER = sky130_fd_sc_hd__buf_4
+export EVB_SRAM_RECEIVER = sky130_fd_sc_hd__buf_4
 export EVB_SOUTH_CHANNEL_LAYER = met3
 export EVB_SOUTH_PIN_LAYER = met2
 export EVB_EAST_PIN_LAYER = met3

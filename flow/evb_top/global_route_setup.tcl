@@ -28,5 +28,7 @@ foreach iterm [$test_mode_net getITerms] {
   }
 }
 
-source $::env(EVB_TOP_FLOW)/hit_buffers.tcl
+# Ties first: the placer put 97 of band 0's west input ties into the north strip, and the
+# hit port buffers then found no room there at the west end (DPL-0036).
 source $::env(EVB_TOP_FLOW)/tie_merge.tcl
+source $::env(EVB_TOP_FLOW)/hit_buffers.tcl

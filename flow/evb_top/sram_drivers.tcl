@@ -176,6 +176,56 @@ foreach name [lsort -dictionary [dict keys $srams]] {
   incr index
 }
 
+# RECEIVERS
+# Each dout0 pin gets a buffer in a row against it, and the buffer and the short net
+# between them are kept out of repair, which could not resize a fixed cell anyway. Read data otherwise ran up to 95 um to the first repair buffer, and
+# the antenna diode added after repair took a pin over its 27.56 fF limit.
+set receiver_master [$db findMaster $::env(EVB_SRAM_RECEIVER)]
+set receiver_width [$receiver_master getWidth]
+set receivers 0
+foreach name [lsort -dictionary [dict keys $srams]] {
+  set sram [dict get $srams $name]
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^dout0\[(\d+)\]$} $pin -> bit] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set load_net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set place ""
+    foreach candidate [lrange [rows_beside $rows $box $pin_x $pin_y $halo $receiver_width] 0 3] {
+      lassign $candidate distance row start directions
+      set x [find_spot $occupied $row $start $directions $receiver_width 20]
+      if {$x ne ""} {
+        set place [list $x $row]
+        break
+      }
+    }
+    if {$place eq ""} {
+      utl::error FLW 925 "no row space against $name/$pin for its receiver"
+    }
+    lassign $place x row
+    dict lappend occupied [lindex $row 1] [list $x [expr {$x + $receiver_width}]]
+
+    set stem sram_receiver_[string map {. _ / _} $name]_$bit
+    set receiver [odb::dbInst_create $block $receiver_master $stem]
+    set pin_net [odb::dbNet_create $block ${stem}_pin]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$receiver findITerm A] connect $pin_net
+    [$receiver findITerm X] connect $load_net
+    $receiver setOrient [lindex $row 4]
+    $receiver setLocation $x [lindex $row 1]
+    $receiver setPlacementStatus FIRM
+    lappend kept $receiver $pin_net
+    incr receivers
+  }
+}
+puts "sram_drivers: $receivers receivers placed against the SRAM dout0 pins"
+
 # Supplies first, because global_connect skips cells that are kept out of repair
 global_connect
 foreach object $kept {
