@@ -2,28 +2,25 @@
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -rf build/ci/verdicts
+mkdir -p build/ci/verdicts
 
+# Each step leaves its verdict line in build/ci/verdicts/NAME, so that steps can run side
+# by side and still be counted once at the end.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee build/ci/verdicts/$name
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee build/ci/verdicts/$name
     tail -n 30 "$log"
   fi
 }
 
-
+# A sign-off step passes only on a verdict line that the command printed itself.
 signoff_step() {
   local name=$1
   shift
@@ -34,22 +31,21 @@ signoff_step() {
   local last
   last=$(tail -n 1 "$log")
   if [ $status -eq 0 ] && [[ $last == "SIGNOFF PARTIAL"* || $last == "SIGNOFF PASS"* || $last == "SIGNOFF OPEN"* ]]; then
-    passed=$((passed + 1))
-    echo "PASS $name: $last ($((SECONDS - start)) s)"
+    echo "PASS $name: $last ($((SECONDS - start)) s)" | tee build/ci/verdicts/$name
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name: $last ($((SECONDS - start)) s)"
+    echo "FAIL $name: $last ($((SECONDS - start)) s)" | tee build/ci/verdicts/$name
     tail -n 40 "$log"
   fi
 }
 
-# MODEL
-step model_test python3 tests/test_model.py
-
-# FUNCTION
-signoff_step band_function signoff/evb_band.toml --only lock,design,bench
-signoff_step top_function signoff/evb_top.toml --only lock,design,bench,mutants
+# MODEL AND FUNCTION
+# These need only the sources, so they run beside the flow.
+(
+  step model_test python3 tests/test_model.py
+  signoff_step band_function signoff/evb_band.toml --only lock,design,bench,coverage
+  signoff_step top_function signoff/evb_top.toml --only lock,design,bench,coverage,mutants
+) &
+function_jobs=$!
 
 # BAND THROUGH PLACEMENT
 step band_place make band-place
@@ -64,6 +60,22 @@ signoff_step top_early signoff/evb_top.toml --early build/evb_top/results/sky130
 # OWN CHECKS ON BAD INPUTS
 step floorplan_bad_inputs make check-floorplan-test
 
+wait $function_jobs
+
+# COUNT
+# Every step named above must have left a verdict, so a step that died unseen fails.
+expected="model_test band_function top_function band_place band_floorplan band_early top_place top_floorplan top_early floorplan_bad_inputs"
+passed=0
+failed=0
+failures=()
+for name in $expected; do
+  if grep -q '^PASS' build/ci/verdicts/$name 2>/dev/null; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 echo "${failures[*]:-}" >build/ci/failures.txt
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
