@@ -46,12 +46,12 @@ signoff:
 # LAYOUT PICTURES
 # Small PNGs for the README and runs/, from each level's latest database.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl
-BAND_PICTURE_DB ?= build/evb_band/results/sky130hd/evb_band/base/3_place.odb
+BAND_PICTURE_DB ?= build/evb_band/results/sky130hd/evb_band/base/6_final.odb
 TOP_PICTURE_DB ?= build/evb_top/results/sky130hd/evb_top/base/6_final.odb
 
 pictures:
 	PICTURE_ODB=$(BAND_PICTURE_DB) PICTURE_PNG=$(BUILD)/band_picture.png $(PICTURE)
-	convert $(BUILD)/band_picture.png -resize 400x -colors 64 runs/pictures/evb_band.png
+	convert $(BUILD)/band_picture.png -resize 300x -colors 32 runs/pictures/evb_band.png
 	PICTURE_ODB=$(TOP_PICTURE_DB) PICTURE_PNG=$(BUILD)/top_picture.png $(PICTURE)
 	convert $(BUILD)/top_picture.png -colors 64 runs/pictures/evb_top.png
 

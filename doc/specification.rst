@@ -469,16 +469,20 @@ Floorplan
 ---------
 
 The band outline is fixed by its cells at 54% utilization of the core after the
-clock tree and repair. With ``K = 3`` synthesis gives 199,254 um2 of cells with
-4,611 flip-flops, and their scan twins add 28,911 um2. Taps take 1.6% of the core
-and repair and the clock tree about 7 points, so the core is
-228,165 / (0.54 - 0.016 - 0.07), about 503,000 um2. The top's die must stay 4:1
-with four bands, three 20 um channels, a 20 um gap to the top region of 2,030 um,
-and about 60 um of channels north and south of the bands, so a band's height is its
-width plus 467.5 um. The band die is 522.56 x 990.08 um, with its edges on the met4
-and row grids. The top's die came out at 4,209.46 x 1,068.96 um (3.94:1), because the
-upper SRAM row moved one router tile below the north core edge to let the router reach
-its north pins. The 4:1 outline is not met yet.
+clock tree and repair. With ``K = 3`` synthesis gives 198,492 um2 of cells with
+4,559 flip-flops. Scan twins, port buffers and taps bring the placed band to
+245,470 um2, and the clock tree, timing repair and antenna diodes add about 26,000 um2
+more, 7 points of the core. The core is therefore about 271,000 / 0.54, or
+502,000 um2. The top's die must be 4:1 with four bands, three channels under 20 um, a
+20 um gap to the top region, whose east 1,426 um hold the SRAM array, and about 60 um
+of channels north and south of the bands. With a top region of at least 2,030 um this
+makes a band's height its width plus 467.5 um. The band die is 522.56 x 990.08 um
+(core 513.36 x 979.20 um, 502,681 um2), with its edges on the met4 and row grids.
+
+The top's height follows from the band, the south channel, the north strip and the
+row grid at 1,068.96 um. Its width is then set to four times that, 4,276.16 um on the
+site grid, and the top region takes what is left east of the bands (2,096.92 um). The
+die is 4.571 mm2.
 
 * The bands sit in a row from the west edge of the die, 19.32 um apart (21 met2
   pitches). Their hit pins face a north strip of 13.6 um that holds the port
@@ -493,7 +497,9 @@ its north pins. The 4:1 outline is not met yet.
   The top edges of the macros lie 0.72 um above a multiple of 6.9 um, where the router
   reaches their pins.
 * Each of the 52 ``addr0`` and ``wmask0`` pins has its own buf_12 driver placed
-  against it, fixed and kept out of repair, fed by a buf_4 pre-driver.
+  against it, fixed and kept out of repair, fed by a buf_4 pre-driver. Each of the
+  128 ``dout0`` pins drives a buf_4 receiver against it in the same way, so that no
+  wire or antenna diode of the read data loads the macro pin.
 * The event and ring ports sit on the east edge inside the strip, ``clk`` enters on
   the south edge between band 3 and the top, and every hit port stands above its
   band's own hit pin.
@@ -537,10 +543,13 @@ registers, so band registers, top registers and SRAM clock pins share one mean
 arrival. The SRAM clock pins hang on the register tree, each behind a clock buffer of
 its own beside the pin. ``ring_clk`` enters on the east edge and reaches the ring
 registers of the top and, along the south channel, of every band, behind each level's
-``evb_clock_mux``. In the band the mux takes ``clk`` from the port, not from the end
-of the ``clk`` tree, so that in scan shift the ring registers sit near the mean
-arrival. The top's mux still takes it from the end of the tree, which leaves the top's
-ring registers 4.8 ns late in scan shift. In scan shift the tester drives
+``evb_clock_mux``. The tree builder treats a mux input as one more register and
+hangs it at the end of a chain of delay buffers, which put the ring registers 4 to 5 ns
+behind the mean arrival in scan shift. In the band the mux therefore takes ``clk``
+from the port, through a clock buffer beside the pin. In the top, where the trunk
+delays the mean arrival to meet the bands, the mux takes ``clk`` through a clock
+buffer of its own from the net of the tree whose arrival, plus the mux and the ring
+tree behind it, comes nearest the mean at the slow corner. In scan shift the tester drives
 ``ring_clk`` with the shift clock, because the band's timing view times its ring
 registers from its ``ring_clk`` pin.
 

@@ -131,5 +131,41 @@ routing of the current RTL completed in 312 s:
   diodes 939 (stage) + 260 (10% margin), [INFO ANT-0002] Found 0 net violations.
   worst slack max 0.27 (flow SDC, ss, global route parasitics)
 
-Detailed routing of it started at 13:19 and was still running when this note was
-written. Detailed routing rounds for antennas are expected, as the margin is smaller.
+Detailed routing of this database was cut off once with the machine's session and
+started again from the saved global route. It converged in 71 minutes on 6 threads,
+with three antenna rounds behind it:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 20520.     (first pass)
+  [INFO DRT-0199]   Number of violations = 0.         (after the stubborn tiles)
+  [INFO GRT-0012] Found 32 antenna violations.
+  [INFO GRT-0012] Found 4 antenna violations.
+  [INFO GRT-0012] Found 1 antenna violations.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  Total wire length = 1421520 um.  Total number of vias = 232161.
+
+The finished band holds 271,320 um2 of cells, 54% of the core, and the flow reads
++0.31 ns of setup slack (flow SDC, ss, extracted). Sign-off of this database is in the
+band sign-off record.
+
+Electrical repair on the routed database
+
+Sign-off found 11 pins over the slew limit and 3 over capacitance, all in the crowded
+corner under the east hit pins, where the router had made long detours (238 fF on
+u_input/hit_register_energy[136]). We tried a repair on the routed database: extracted
+loads, repair_design with 20% margins (56 cells resized, 5 buffers), legalization of
+the changed cells alone and a new detailed route. The detailed router then refused the
+database in its first iteration:
+
+::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(16.79, 338.47)
+                   end=(27.37, 339.49), layer met2 on net net2943
+  ... 20 such errors, on nets that repair had not touched as well
+
+No cell other than the 61 changed ones had moved. The router also laid tracks for every
+net again (249,498 guides), so a repair this way costs a full detailed route of about
+70 minutes plus a new top. We dropped the stage for this pass, and the misses stand in
+the pending list with their figures.

@@ -33,32 +33,20 @@ The run took 9 minutes.
 Causes and fixes for the next run:
 
 - crossings: the copy enable comes in on config_copy, and the synchroniser it follows is
-
-::
-
   in the top. The band alone cannot show it, so the entry's scheme is now "other", with
   the reason.
 
 - electrical: the antenna pass with a 30% margin added 1,320 diodes after the stage's own
-
-::
-
   repair, and the extracted wires load more than the estimate (place2511 drives
   267 fF). The post-route hook now runs repair_design with 20% slew and capacitance
   margins after the diodes, with an incremental global route.
 
 - hold and port skew in shift: the ring clock mux took clk from the end of the clk tree
-
-::
-
   (see the clock tree notes). Fixed by clock_mux_root.tcl. The output hold misses in
   shift come from the same cause, because the late ring registers moved the mean.
 
 - setup at the slot gates: repaired with 0.3 ns of margin after the tree instead of 0.1.
 - port skew in func at g_slot[0]: the late gate now takes its clock one delay buffer
-
-::
-
   earlier.
 
 Figures of that run (sign-off's own extraction, one corner a session):
@@ -80,5 +68,43 @@ Figures of that run (sign-off's own extraction, one corner a session):
   wire 1,426,595 um, 234,241 vias
   power 24.04 mW (clock 9.00 mW), IR drop 0.0116% (0.21 mV) fed over the 37 met4 strap pins
 
-Not judged yet: the same run on the rebuilt band (current RTL, density 0.52, clock mux at
-the root), whose detailed routing was still running when this note was written.
+Rebuilt band (current RTL)
+
+The band of the current RTL (density 0.52, the ring clock mux fed from the port, the
+split and skew steps after the tree, 20% repair margins) was judged with
+``signoff run signoff/evb_band.toml`` on its final database. The run took 8.5 minutes.
+
+::
+
+  PASS  lock design size structure grid placement antenna parasitics corners equiv
+        constrained exceptions sdc routing bench coverage lvs gatesim power ir drc
+  OPEN  electrical   slew/func/ss: 11 pins over; worst u_input/trimmed_energy[136]/D
+                     3.453 ns (at most 1.5); capacitance/func/ss: 3 pins over; worst
+                     u_input/hit_register_energy[136]/Q 238.3 fF (at most 102.5)
+  FAIL  mutants, rtl, crossings, slack, clocks: only because their pending rows no
+        longer match a miss ("nothing fails under the pending row")
+  OPEN  record       runs/signoff.csv has no row for evb_band yet
+
+  figures: setup_slack_ns=0.036 hold_slack_ns=0.019 utilisation_pct=53.97
+           cell_area_um2=262,941 placed_cells=31,765 power_mw=23.95 ir_drop_pct=0.0139
+           mutants 26 of 30 and 18 of 20, lines and branches 100%
+
+Before and after, at the worst corner of each item:
+
+::
+
+  item                      first routed band       rebuilt band
+  setup, func, ss           -0.073 ns               +0.036 ns
+  hold, shift, ss           -3.951 ns               +0.066 ns
+  hold, func, ff            (not the worst)         +0.025 ns
+  port skew, shift          4.649 ns (limit 1)      within limits
+  port skew, func           0.315 ns (limit 0.3)    within limits
+  clock slew, tt            110 ps                  105 ps
+  slew / capacitance        260 / 22 pins           11 / 3 pins
+  utilization               54.5%                   54.0%
+  crossings                 fail                    pass
+
+The setup margin of 0.3 ns in the repair after the tree paid for the slot clock gates,
+and the clock mux at the root ended the shift misses. The pending rows that these
+results answer were removed. The electrical misses are described in the band routing
+record; their row stays.

@@ -5,30 +5,18 @@ Top clock tree, first runs
 The top's tree is built in three parts (flow/evb_top/cts_prepare.tcl, clock_trunk.tcl):
 
 - Before the tree builder runs, the four band clock pins and the four SRAM clk0 pins are
-
-::
-
   taken off clk, so the builder sees only the top's own registers and clock gates.
 
 - After it, a clkbuf_16 at the clk port (x = 2163.6 um, between band 3 and the top region)
-
-::
-
   feeds two head buffers: one for the register tree, one for a trunk along the south
   channel. The trunk is a small balanced tree: a buffer midway between bands 1 and 2, one
   between bands 0 and 1 and one between bands 2 and 3, and a tap buffer under each band
   clock pin. Every band sees the same five stages.
 
 - Each SRAM clock pin gets a clkbuf_8 beside it, fed from the net that feeds the nearest
-
-::
-
   ungated leaf buffer of the register tree.
 
 - The band pins are aimed at the top registers' mean arrival less the band's insertion
-
-::
-
   delay (mean of the clock tree path arcs on clk in the band's Liberty, slow corner).
   Delay stages go ahead of the early side's head buffer, each cell chosen from six kit
   cells by the gap it leaves.

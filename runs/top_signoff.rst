@@ -23,22 +23,13 @@ Run 1 (route run 8) failed on:
 Causes and fixes:
 
 - The shift SDC left both resets free, where the plan holds them inactive while a chain
-
-::
-
   shifts. Both are now held at 1 by case analysis in the shift mode.
 
 - repair_design skips test_mode, which both modes hold by case analysis, so its buf_2
-
-::
-
   port buffer drove four bands and the ring controls. It is now a buf_16.
 
 - One tie cell drove all 238 tied west inputs of band 0. Tie cells now take at most 40.
 - Two SRAM outputs went over their limit once the diodes of the last antenna rounds were
-
-::
-
   in. repair_design now keeps 20% of the capacitance limit free.
 
 Run 2 (route run 9, the same tree):
@@ -67,9 +58,6 @@ the core with the macros, clock latency 5.65 ns (ring_clk, ss), clk mean arrival
 What is left:
 
 - Shift mode clocks the ring registers through u_ring_top/u_ring_clock_mux. The tree
-
-::
-
   builder hung the mux's clk input after the whole register tree and built the ring
   tree behind the mux, so in shift mode those registers see clk at 9.2 ns at ss against a
   mean of 4.45 ns. That is both the hold miss from the status snapshot into the ring
@@ -77,21 +65,12 @@ What is left:
   puts the ring registers on the mean, as the band pins are.
 
 - u_sram/u_sram2/dout0[0] drives 95 um of wire to the repair buffer wire3704 and a diode,
-
-::
-
   0.47 fF over the limit. The buffer has to stand at the pin.
 
 - Leaf clknet_4_0_0_clk_regs spans 250 um from u_ring_top/band_reset_register in the
-
-::
-
   south channel to the reset synchronizers, 156 ps at tt on its far pins.
 
 - drc, lvs, power, ir and levels wait for the routed band and its GDS. With the band's
-
-::
-
   GDS line taken out of a scratch copy of the configuration, power read 35.07 mW (SRAMs
   and bands 24.95 mW of it) and the static drop 0.161% (2.90 mV) of the top's 1.5%, fed at both ends of the 39 met5 straps
   of each net. Both count the band only by its abstract's Liberty.
