@@ -11,6 +11,9 @@ export SKIP_REPORT_METRICS = 1
 # The ring clock mux input is moved up the clk tree to where the ring registers meet the
 # top's mean in shift mode (ring_clock_tap.tcl).
 export EVB_RING_CLOCK_MUX = u_ring_top/u_ring_clock_mux/u_mux
+# Its tries are judged on global routes, which the stage's own variables do not set up.
+export EVB_TAP_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export EVB_TAP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # Clock nets whose register pins see more than 150 ps at the slow corner are split in two
 # (about 100 ps at the typical corner, against sign-off's 150 ps there). One leaf that

@@ -178,8 +178,10 @@ foreach name [lsort -dictionary [dict keys $srams]] {
 
 # RECEIVERS
 # Each dout0 pin gets a buffer in a row against it, and the buffer and the short net
-# between them are kept out of repair, which could not resize a fixed cell anyway. Read data otherwise ran up to 95 um to the first repair buffer, and
-# the antenna diode added after repair took a pin over its 27.56 fF limit.
+# between them are kept out of repair, which could not resize a fixed cell anyway. Read
+# data otherwise ran up to 95 um to the first repair buffer, and the antenna diode added
+# after repair took a pin over its 27.56 fF limit. The din0 pins get no such buffer, since
+# a kept load on the write data nets stops the placer's timing repair (RSZ-3006).
 set receiver_master [$db findMaster $::env(EVB_SRAM_RECEIVER)]
 set receiver_width [$receiver_master getWidth]
 set receivers 0
