@@ -484,6 +484,22 @@ row grid at 1,068.96 um. Its width is then set to four times that, 4,276.16 um o
 site grid, and the top region takes what is left east of the bands (2,096.92 um). The
 die is 4.571 mm2.
 
+These outlines are frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - band placed cell area (scan, port buffers and taps)
+     - 245,470 um2
+   * - band cell area after tree, repair and routing
+     - 271,320 um2, 54.0% of the core
+   * - band die and core
+     - 522.56 x 990.08 um, core 513.36 x 979.20 um (502,681 um2)
+   * - top die
+     - 4,276.16 x 1,068.96 um (4.00:1), 4.571 mm2
+
 * The bands sit in a row from the west edge of the die, 19.32 um apart (21 met2
   pitches). Their hit pins face a north strip of 13.6 um that holds the port
   buffers, and their clock, reset, configuration, ring and scan pins face a south

@@ -149,3 +149,53 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 265,759, 54.5%
      - band_signoff
+   * - band
+     - route of the current RTL
+     - detailed route
+     - +0.27 (flow, at global route); +0.31 (flow, extracted)
+     - 0
+     - 
+     - 0
+     - 0
+     - 271,320, 54%
+     - band_route
+   * - band
+     - repair on the routed database
+     - stopped in detailed routing (DRT-1010)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - band_route
+   * - band
+     - sign-off run 2 (current RTL)
+     - sign-off
+     - +0.036
+     - 0
+     - +0.019 (shift, ff); +0.025 (func, ff)
+     - 0
+     - 0
+     - 262,941, 54.0%
+     - band_signoff
+   * - top
+     - route run 10 (routed band views, ring clock tap)
+     - detailed route
+     - +0.416 (flow, at global route)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - top
+     - sign-off run 3 (route run 10)
+     - sign-off
+     - +0.722
+     - 0
+     - -0.010 (removal, func, ss); -0.429 (shift, ss)
+     - 0
+     - 0
+     - 113,010, 74.1% of the core with macros
+     - top_signoff

@@ -1,4 +1,19 @@
 name,figure,value
+evb_band,bench_cycles_per_event,10
+evb_band,bench_latency_cycles,17
+evb_band,cell_area_um2,262941
+evb_band,core_area_um2,502682
+evb_band,die_area_um2,517376
+evb_band,excepted_endpoints,296
+evb_band,exceptions,8
+evb_band,hold_slack_ns,0.018856
+evb_band,max_delays_ns,12.5
+evb_band,period_ns,12.5
+evb_band,power_mw,23.949
+evb_band,setup_slack_ns,0.036006
+evb_band,synth_cells,27507
+evb_band,timed_endpoints,19638
+evb_band,wire_length_um,1.42152e+06
 evb_top,bench_cycles_per_event,10
 evb_top,bench_latency_cycles,17
 evb_top,cell_area_um2,115222

@@ -91,3 +91,36 @@ insertion delay from its Liberty (2.030 ns ss, 1.128 ns tt, 0.766 ns ff):
 The band registers sit 0.01 to 0.09 ns before the top's mean and the SRAM pins 0.11 to
 0.31 ns after it. Sign-off's own mean for the top registers in the functional mode agrees
 (4.144, 2.305 and 1.533 ns on run 8).
+
+Ring clock mux and the routed band views
+
+The first sign-off of the top showed the ring registers 4.8 ns after the top's mean in
+shift mode, because the builder had hung the mux's clk input behind 21 delay buffers
+(delaybuf_8 to delaybuf_28, 4.5 ns at ss). ring_clock_tap.tcl now feeds that input
+through a clkbuf_8 beside the mux from a net of the clk tree, chosen by the arrival it
+gives. Two mistakes were made on the way:
+
+- The first version tapped the output of the trunk's delay cell (clkdlybuf4s15_1). The
+  long wire to the mux slowed that weak cell and moved every top register 1 ns later. Only
+  nets that a clkbuf_4, 8 or 16 drives are tried now, the mean is measured again at each
+  try, and the tap is made before the band trunk is balanced.
+- The tap was aimed with the ring tree's delay behind the mux as ring_clk sees it
+  (2.06 ns). Fed from the local buffer the mux switched much faster, and in sign-off the
+  ring registers sat 1.4 ns ahead of the core registers (shift hold -0.429 ns at ss from
+  u_ring_top/capture_request to u_request_sync/sync_stage1). The script now holds
+  test_mode at 1 for each try and compares the mean clk arrival at the ring registers
+  with that at all other registers directly.
+
+With the routed band (insertion 2.365 ns at ss, against 1.768 ns in the abstract after
+the tree) the bands were 0.84 ns early, and the balance put a clkdlybuf4s50_1 ahead of
+the top's head buffer. After repair, at the end of the tree stage (placement parasitics):
+
+::
+
+  corner  top registers (mean, range)   SRAM clk0        band registers
+  slow    4.745 ns, 4.377 to 5.116      4.766 to 5.000   4.687 to 4.688
+
+On the routed top of run 10, the targets script read with extracted parasitics at ss a
+top mean of 4.387 ns, SRAM pins -0.067 to +0.159 ns from it and band port registers
++0.192 to +0.197 ns from it (limit 0.3 ns), and at ff 0.000 to +0.084 ns and +0.068 to
++0.070 ns.

@@ -116,3 +116,41 @@ although global routing repaired with a ratio margin of 30%.
   run   overflow  DRT violations  antenna  diodes  wire (um)  setup ss (sign-off)  hold
   8     0         0               0        1,844   711,283    +0.890 ns            -4.638 ns (shift)
   9     0         0               0        1,911   714,874    see top_signoff.txt
+
+Run 10: the routed band views
+
+Run 10 places and routes the top again on the views of the routed band, with the die
+widened to 4:1 (4,276.16 x 1,068.96 um), a buf_4 receiver fixed against each of the 128
+dout0 pins, the ring clock mux tapped from the clk tree and clock leaves over 150 ps
+split (see the clock tree record).
+
+Its first attempt stopped in the global route stage:
+
+::
+
+  [INFO DPL-0034] Detailed placement failed on the following 5 instances:
+  [INFO DPL-0035]  input973 input889 input974 u_band0_160 input2126
+  [ERROR DPL-0036] Detailed placement failed.
+
+With the routed band's LEF the placer had put 97 of band 0's west input ties into the
+north strip, where the hit port buffers then found no room at the west end. The tie
+merge now runs before the hit buffers are placed (323 inputs on 24 ties), and the stage
+went through:
+
+::
+
+  global route   no overflow, setup +0.416 ns, hold +0.056 ns (flow, ss and ff)
+  detailed route 20.5 minutes, 0 violations, then antenna rounds
+  [INFO ANT-0002] Found 1 net violations.     (after the last round)
+
+The last antenna violation stayed: u_sram/net3188 runs on met5 to u_sram1/din0[16], and
+no diode found room beside the macro. Sign-off confirmed it (top sign-off record).
+A buffer against each din0 pin, as for dout0, was tried in the next run and stopped the
+placer's timing repair, because a kept load on a write data net cannot take a buffer:
+
+::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'sram_data_driver_u_sram_u_sram3_3/A' is dont_touch.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_sram/pin_data\[99\]
+
+We took it out again.

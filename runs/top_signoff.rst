@@ -77,3 +77,43 @@ What is left:
 
 The routed top was not run through the project's own checks (flat timing, scan shift)
 here.
+
+Sign-off run 3: route run 10, on the routed band
+
+``signoff run signoff/evb_top.toml`` on route run 10 took 18.5 minutes, most of it in
+DRC. The rows of the pending list that this run answered were removed.
+
+::
+
+  PASS  lock size design structure equiv crossings placement grid parasitics corners
+        macros constrained exceptions sdc routing bench gatesim rtl coverage mutants
+        goals; drc (0 violations, with the band GDS), power 35.26 mW, ir 0.180% (3.24 mV)
+  FAIL  antenna      u_sram/net3188 on met5 at u_sram/u_sram1/din0[16]
+                     (ratio 25299.20, at most 12519.80)
+  FAIL  slack        removal/func/ss: -0.010 ns, u_core_reset_sync/release_stage2 to
+                     u_ring_top/config_window_ticks[3]/RESET_B
+                     hold/shift/ss: -0.429 ns, u_ring_top/capture_request to
+                     u_request_sync/sync_stage1 (2 of 6,412; 14 at ff, -0.291 ns)
+  OPEN  lvs          inside/evb_band: nothing shows that this macro is clean (the band
+                     run is not a pass)
+  OPEN  levels       evb_band: no run of its own has judged this GDS (the band's run was
+                     being written again at the time)
+
+Before and after:
+
+::
+
+  item                        sign-off run 2       sign-off run 3
+  setup, func, ss             +0.725 ns            +0.722 ns
+  hold, shift, ss             -4.622 ns            -0.429 ns
+  port skew, shift            4.774 ns             within 1.5 ns
+  clock slew, tt              156 ps               126 ps
+  SRAM dout0 capacitance      28.03 fF             within limits
+  DRC                         not run              0
+  IR drop                     0.161% (estimate)    0.180%
+  die                         3.94:1               4.00:1
+
+The shift hold miss comes from the ring clock tap, which was aimed by an estimate (see the
+clock tree record); the removal miss is new and small. The flat timing script also ran
+on this run's layout and the band's: every group but three meets, and its misses are
+in the pending list.
