@@ -57,13 +57,15 @@ Timing at the boundary
 * The port budgets are the requirements' (hits 5.0 ns, event port 5.6 ns, ring 20 ns
   on ``ring_clk``, every other port 5.0 ns), counted from the mean arrival of ``clk``
   at the block's registers. At ss the mean arrival of the top's registers is about
-  4.1 ns after the ``clk`` pin, so the chip's clock tree should reach the ``clk`` pin
-  about that much earlier than the front-end and serializer registers.
+  4.4 ns after the ``clk`` pin (the top's trunk waits for the routed band's own 2.4 ns
+  of insertion delay), so the chip's clock tree should reach the ``clk`` pin about that
+  much earlier than the front-end and serializer registers.
 * ``ring_clk`` is asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are
   asynchronous and synchronized inside.
 * In scan shift the tester drives ``ring_clk`` with the shift clock as well.
 * The SRAMs' ``addr0`` and ``wmask0`` pins have a 0.04 ns slew limit in their Liberty,
   which no kit cell meets at the slow corner. Each pin has its own buf_12 against it,
-  and the slews measured after placement are 0.057 to 0.060 ns at ss and 0.02 to
-  0.03 ns at ff. The macros have only a typical Liberty, so every figure that involves
+  and on the routed top the slews are 0.057 to 0.060 ns at ss (``make
+  top-clock-report`` gives every corner). Each ``dout0`` pin drives a buf_4 receiver
+  placed against it. The macros have only a typical Liberty, so every figure that involves
   them is an estimate.
