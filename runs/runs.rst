@@ -199,3 +199,23 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 113,010, 74.1% of the core with macros
      - top_signoff
+   * - top
+     - route run 11 (tap judged on shift-mode arrivals)
+     - detailed route
+     - +0.433 (flow, at global route)
+     - 0
+     - +0.045 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - top
+     - sign-off run 4 (route run 11)
+     - sign-off
+     - +0.537
+     - 0
+     - -0.024 (func, ss); -0.240 (shift, tt)
+     - 0
+     - 0
+     - 112,996, 74.1% of the core with macros
+     - top_signoff

@@ -124,3 +124,29 @@ On the routed top of run 10, the targets script read with extracted parasitics a
 top mean of 4.387 ns, SRAM pins -0.067 to +0.159 ns from it and band port registers
 +0.192 to +0.197 ns from it (limit 0.3 ns), and at ff 0.000 to +0.084 ns and +0.068 to
 +0.070 ns.
+
+Each try of the tap then printed its shift-mode gap on placement and on global routes:
+
+::
+
+  ring_clock_tap: in shift mode 108 ring registers at 8.910 ns, the others at 3.628 ns
+  ring_clock_tap: clknet_0_clk gives -0.158 ns on placement, -0.188 ns on global routes
+  ring_clock_tap: delaynet_35_clk gives +0.207 ns on placement, +0.170 ns on global routes
+  ring_clock_tap: clknet_1_0_0_clk gives +0.461 ns on placement, +0.424 ns on global routes
+  ring_clock_tap: delaynet_34_clk gives +0.732 ns on placement, +0.691 ns on global routes
+
+The two estimates agree, so the 1.2 ns by which run 10 missed does not come from the
+wire estimate. Run 11 took delaynet_35_clk. In sign-off the ring registers still came
+out about 0.4 ns ahead of the core synchronizers, and shift hold improved from -0.429 to
+-0.220 ns at ss (-0.240 ns at tt). We have not found what moves the ring path between the
+tap and the routed layout; the miss stands in the pending list.
+
+Routed top of run 11, make top-clock-report (sign-off's extracted parasitics, one corner a
+session, band registers as pin arrival plus the band view's insertion delay):
+
+::
+
+  corner  top registers (mean, range)   SRAM clk0        band registers   SRAM addr0/wmask0 slew
+  ss      4.444 ns, 4.200 to 4.908      4.520 to 4.796   4.344 to 4.347   0.057 to 0.060 ns
+  tt      2.516 ns, 2.379 to 2.815      2.575 to 2.740   2.467 to 2.469   0.035 to 0.036 ns
+  ff      1.681 ns, 1.580 to 1.883      1.730 to 1.830   1.676 to 1.677   0.026 to 0.027 ns

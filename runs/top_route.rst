@@ -154,3 +154,11 @@ placer's timing repair, because a kept load on a write data net cannot take a bu
   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_sram/pin_data\[99\]
 
 We took it out again.
+
+Run 11
+
+Run 11 repeats run 10 from the tree with the ring clock tap judged on shift-mode
+arrivals (clock tree record). Global routing had no overflow, with +0.433 ns of setup and
++0.045 ns of hold in the flow; detailed routing ended with 0 violations and, this time,
+0 antenna violations after its antenna rounds. The whole run from the tree to GDS took
+28 minutes on 4 threads.

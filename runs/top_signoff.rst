@@ -117,3 +117,27 @@ The shift hold miss comes from the ring clock tap, which was aimed by an estimat
 clock tree record); the removal miss is new and small. The flat timing script also ran
 on this run's layout and the band's: every group but three meets, and its misses are
 in the pending list.
+
+Sign-off run 4: route run 11
+
+``signoff run signoff/evb_top.toml --record`` on route run 11 wrote the figures in
+runs/signoff.csv.
+
+::
+
+  PASS  lock size design structure equiv crossings grid placement parasitics corners
+        electrical clocks constrained exceptions macros bench sdc routing gatesim rtl
+        coverage mutants power ir drc goals; lvs (the band a black box, passed in its own run)
+  FAIL  slack   hold/func/ss: -0.024 ns, u_ring_top/ring_clear_stage2 to u_band3/ring_reset
+                (1 endpoint; -0.016 ns at ff)
+                hold/shift/tt: -0.240 ns, u_ring_top/capture_request to
+                u_request_sync/sync_stage1 (2 endpoints at ss and tt, 45 at ff)
+  OPEN  levels  the band's run is not a pass (its electrical row)
+
+  figures: setup_slack_ns=0.537 power_mw=131.04 (each band with the 23.95 mW of its own
+           run) ir_drop_pct=0.732 placed_cells=12,493 all_levels_cells=115,226
+
+The antenna violation of run 10 did not come back, and the removal miss of run 10 is
+gone. The new hold miss at u_band3/ring_reset is 24 ps against the hold time in the band
+view; the flow had it at +0.045 ns on global routes. Both hold misses would need a
+repair on the routed top, which this pass did not reach; they stand in the pending list.
