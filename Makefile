@@ -40,7 +40,7 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_MISSES)
 	$(MAKE) signoff-top
-	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	$(MAKE) -k own-checks || echo own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "misses: $$(cat $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
 
 # LAYOUT PICTURES

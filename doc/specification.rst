@@ -605,6 +605,39 @@ count from the mean clock arrival at the registers.
      - -0.25, 22.0
      - the top's 20 ns plus the channel
 
+Flat timing of the routed levels (both netlists, each level's extracted parasitics, one
+corner a session) shows how the budgets are met at the boundaries. Slack is in ns, setup
+at ss and hold at ff in the functional mode, from the flat timing script on top route
+run 11 and the rebuilt band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - setup, ss
+     - hold, ff
+   * - top inputs (hits, evt_ready, controls)
+     - +0.409
+     - +0.350
+   * - chain, band to band
+     - +6.891
+     - +0.477
+   * - presence, band to band
+     - +4.297
+     - +0.294
+   * - adjacency, band to band
+     - +7.356
+     - +0.590
+   * - bands to top
+     - +7.064
+     - +0.236
+   * - top to bands
+     - +6.059
+     - -0.078 (removal at a ring reset pin, -0.274 at ss)
+   * - event and scan outputs
+     - +4.112
+     - +0.229
+
 Bus plan
 --------
 

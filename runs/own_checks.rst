@@ -1,0 +1,38 @@
+Own checks on the routed levels
+===============================
+
+``make own-checks`` ran on the rebuilt band (band sign-off run 3, SIGNOFF OPEN) and top
+route run 11 (top sign-off run 4). Each check also ran on its bad inputs
+(``make own-checks-test``).
+
+::
+
+  four_state    PASS  evt_valid, evt_first, ring_dout, scan_out never unknown in 2,000
+                      cycles after reset; evt_data never unknown while evt_valid; 45 records
+  scan_shift    PASS  12 of 12 chains, 2,370-bit pattern, 4,676 cycles of 50 ns, on the
+                      final netlists of both levels
+  targets       PASS  45 items: band utilization 53.97%, channels 19.32 um, pin sides,
+                      no met5 signal over a band, band port registers +0.12 ns (ss) and
+                      +0.04 ns (ff) from the top's mean, SRAM clk0 within +0.35 ns,
+                      IR drop 0.014% + 0.732% = 0.746%, latency 17 cycles in every band
+  flat_timing   FAIL  see below
+
+Flat timing, both netlists linked, each level's extracted parasitics, one corner a session:
+
+::
+
+  mode   corner          WNS ns    hold ns
+  func   ss_100C_1v60    0.409     -0.274
+  func   ff_n40C_1v95    4.529     -0.078
+  shift  ss_100C_1v60   15.668     -0.220
+  shift  ff_n40C_1v95   23.617     -0.213
+
+The functional hold miss lies between the levels, in the "top to bands" group: removal at
+the RESET_B pins of band 3's held ring registers, from u_ring_top/ring_clear_stage2. The
+band's view times its ring_reset pin against one hold value, and top sign-off reads
+-0.024 ns there, while flat timing sees the slow reset tree inside the band (1.35 ns of
+slew at the pins) and -0.274 ns. The shift miss is the one top sign-off reports.
+
+The targets script judges each band's mean port register arrival. Single band registers
+sit up to 1.70 ns before the top's mean at ss, which the script reports but does not
+judge.
