@@ -33,12 +33,16 @@ signoff-band: band-final band-views
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/evb_band.toml --out $(BUILD)/signoff/evb_band || echo evb_band >> $(SIGNOFF_MISSES)
 
-signoff-top: signoff-band top-final
+signoff-top: top-final
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/evb_top.toml --out $(BUILD)/signoff/evb_top || echo evb_top >> $(SIGNOFF_MISSES)
 
+# The top runs in a make of its own, which finds the routed band views when it starts
+# and so builds on them instead of an early abstract.
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_MISSES)
+	$(MAKE) signoff-band
 	$(MAKE) signoff-top
 	$(MAKE) -k own-checks || echo own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "misses: $$(cat $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
