@@ -36,3 +36,19 @@ slew at the pins) and -0.274 ns. The shift miss is the one top sign-off reports.
 The targets script judges each band's mean port register arrival. Single band registers
 sit up to 1.70 ns before the top's mean at ss, which the script reports but does not
 judge.
+
+Bad inputs (``make own-checks-test``), each seen to fail on its named line:
+
+::
+
+  flat-missing       FAIL inputs: tests/cases/own_checks/no_band/layout/final.v is missing
+  flat-unannotated   FAIL func ss_100C_1v60 annotation: 4 loaded nets without parasitics
+  flat-negative      FAIL func ss_100C_1v60 overall: WNS -12.191 ns
+  scan-stuck         FAIL shift chain 2: 1136 of 2370 bits wrong, first at bit 0
+  four-state         FAIL ring_dout: unknown in 264 of 2000 cycles
+  latency            FAIL latency band 0: 21 cycles, limit 20
+  ir                 FAIL ir drop: band 1.4% + top 1.7% = 3.1%, limit 3.0%
+
+Note that flat timing now fails on the real layouts too, on hold, so the flat-negative
+case tells the two apart only by its setup figure (-12.191 ns against +0.409 ns); its
+verdict line alone would not.
