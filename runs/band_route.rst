@@ -169,3 +169,81 @@ No cell other than the 61 changed ones had moved. The router also laid tracks fo
 net again (249,498 guides), so a repair this way costs a full detailed route of about
 70 minutes plus a new top. We dropped the stage for this pass, and the misses stand in
 the pending list with their figures.
+
+Band route run 4: the cause of the detours
+------------------------------------------
+
+The three nets behind the 14 electrical misses of band sign-off run 2 all start in the
+north-east corner and were led far around it. The worst, u_input/hit_register_energy[136],
+runs from its register under the north pins (y 982 um) to trimmed_energy[136] (y 734 um),
+295 um of half-perimeter:
+
+::
+
+  net                                   HPWL     global route guides    routed
+  u_input/hit_register_energy[136]      295 um   1,283 um               1,159 um (263 um on met1)
+  u_input/_0135_ (xor2_1)               106 um                            281 um
+  u_input/_2478_ (xor2_1)                78 um                            190 um
+
+The global router already laid the detour (down to y 586 um and west to x 200 um and
+back), so detailed routing only followed its guides. Six nets of that global route ran
+more than twice their half-perimeter plus 100 um, 4,007 um in excess.
+
+The routing congestion map of the global route and the cell area by region gave the
+cause:
+
+::
+
+  region (x, y in um)             area      cell area   routing use (mean)
+  north-east  300-522, 640-990     77,700    55,357      88 to 97%
+  north-west    0-300, 640-990    105,000    69,078      81 to 96%
+  middle        0-522, 330-640    162,000    53,720      83 to 95%
+  south         0-522,   0-330    172,000    69,384      66 to 91%
+
+The north third held 66 to 71% cells while the middle held 33%, against a target density
+of 0.52. The placer log shows why. In its routability mode it inflated cells in the
+crowded bins and raised the target density to make room for them, up to 0.84, so the
+cells it did not inflate were packed tighter:
+
+::
+
+  [INFO GPL-0079] New target density: 0.96851265
+  [INFO GPL-0057] Target density at minimum routing congestion: 0.8441
+
+We judged three placements at global route, each from the same floorplan:
+
+::
+
+  placement                          GR wire    met2 use   detoured nets   WNS (GR)   NE cells
+  run 2 (routability, no cap)        1,866 mm   76.9%      6 (4,007 um)    +0.274     71%
+  routability, max density 0.60      1,782 mm   74.1%      1 (333 um)      +0.306     58%
+  no routability mode                1,740 mm   71.8%      3 (1,389 um)    +0.085     -
+
+The flow now caps the placer's target density at 0.60 (GLOBAL_PLACEMENT_ARGS =
+-routability_max_density 0.60). It gives the least detour and the best slack, and the
+north evens out to 58 to 59% while the middle rises to 43%. The run with eight threads
+reproduced the four-thread trial exactly.
+
+Band route run 4: detailed routing and the repair after it
+----------------------------------------------------------
+
+With the capped placement the detailed router converged in 24.5 minutes on eight
+threads, against 71 minutes on six for run 2:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  Elapsed time: 24:31.42
+
+The repair after routing is now a stage of its own (flow/evb_band/eco.tcl, make target
+5_route.odb). The earlier attempt had extracted the routed band with OpenRCX and repaired
+it in one session, and the detailed router then refused the database (DRT-1010,
+non-orthogonal wires on 20 nets, most of them untouched by the repair). OpenRCX reorders
+the wires of every net it extracts and joins their ends to the pin shapes with short
+diagonal jogs such as (491.46, 904.215) to (491.51, 904.23), which is what the router
+read back. The stage therefore extracts in one session and writes a SPEF, and repairs
+in a second session that reads it. The repair session also brackets its edits with
+global_route -start_incremental and -end_incremental, so that the changed nets get new
+guides, keeps every unchanged cell locked during legalization and destroys the wires of
+each net whose pins changed or moved. On the database of run 2 that version routed
+clean (0 violations after 21 iterations, two antenna rounds, 35 minutes on four threads).

@@ -39,3 +39,51 @@ nets whose names the SPEF writes with the module path twice, for example
 u_slots/u_slots/g_slot\[13\].u_gate.u_gate_clock_delay3177, so read_spef finds 276
 references it cannot place (STA-1650) and those nets are timed without wires in the
 views. Sign-off extracts its own parasitics, and its parasitics check passed.
+
+Derated checks in the view
+--------------------------
+
+Flat timing of top route run 11 found a removal miss of 0.274 ns at ss (0.078 ns at ff)
+from u_ring_top/ring_clear_stage2 into the held ring registers of u_band3, while the
+top's own sign-off, reading the band view, saw 24 ps of hold miss at u_band3/ring_reset.
+The flat path:
+
+::
+
+  u_band3/place2949/X (buf_2)        fanout 14   slew 1.348   8.301 ^
+  u_band3/u_ring_segment.ring_held[3]$_DFF_PP0_/RESET_B              8.328 ^
+  library removal time                                                1.024
+  slack (VIOLATED)                                                   -0.274
+
+The view carried 2.403 ns of hold for a falling ``ring_reset`` at ss. Timing the routed
+band alone from an edge at that pin (no uncertainty, ideal pin slews) gave 2.643 ns for
+the removal check at ring_held[3], and exactly 2.403 ns once the SDC's 5% derates were
+set to 1.0. write_timing_model ignores timing derates. The top derates the view's
+clock-to-output arcs itself, because it times the band as a cell, but the view's setup
+and hold values are fixed numbers, so the band's own 5% on its clock tree and input
+paths was missing from every one of them. The reset input shows it most, because it
+releases a 1.6 ns reset tree against 3.3 ns of band clock path.
+
+A second session per corner (flow/evb_band/view_checks.tcl) now times every input that
+the model relates to a clock from an edge at its pin, with the SDC's derates and without
+uncertainty, and raises the view's setup and hold values to what the band's checks need
+(recovery, removal and clock-gating checks included). On the views of band sign-off
+run 2, at ss, all 3,076 values rose:
+
+::
+
+  inputs                       values   raised by (ns)
+  hit_valid, hit_time, energy    1,856   0.122 to 0.152
+  result_in                        788   0.133 to 0.205
+  presence, adjacency inputs       328   0.121 to 0.250
+  config_*, core_reset              72   0.189 to 0.200
+  scan_en, scan_in                  12   0.104 to 0.171
+  ring_si, ring_shift, update        12   0.122 to 0.217
+  ring_capture                        4   0.198 to 0.428
+  ring_reset                          4   0.141 to 0.487 (hold 2.403 to 2.643, setup 3.881 to 4.368)
+
+The session fails when the model holds no setup or hold value or when no input could be
+timed, so a changed view writer cannot drop the step unseen. The values rest on ideal
+slews at the band pins. With the top's 0.225 ns at ``ring_clk`` and 0.333 ns at
+``ring_reset`` the removal requirement at ss is 2.652 ns, 9 ps more, which the top's
+hold margin of 50 ps covers.

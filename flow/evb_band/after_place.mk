@@ -25,3 +25,9 @@ export POST_GLOBAL_ROUTE_TCL = $(EVB_COMMON_FLOW)/antenna_repair.tcl
 # FILL_CONFIG and KLAYOUT_TECH_FILE are set on the command line by flow.mk, since the
 # platform overrides them here.
 export USE_FILL = 1
+
+# ELECTRICAL REPAIR AFTER ROUTING
+# Sign-off extracts with its own rules, which load nets about a tenth more than the flow's
+# extraction, so the repair on the routed band keeps a fifth of each limit in hand.
+export EVB_ECO_SLEW_MARGIN = 20
+export EVB_ECO_CAP_MARGIN = 20

@@ -4,7 +4,7 @@ export EVB_BAND_FLOW = $(EVB_ROOT)/flow/evb_band
 export DESIGN_NAME = evb_band
 export DESIGN_NICKNAME = evb_band
 export WORK_HOME = $(EVB_ROOT)/build/evb_band
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 include $(EVB_ROOT)/flow/common/settings.mk
 
@@ -49,6 +49,13 @@ export EVB_SCAN_CHAINS = 2
 # global routing overflowed there (3,674 tracks over after 30 iterations, on every set
 # of layer adjustments tried), so cells are spread more evenly.
 export PLACE_DENSITY = 0.52
+# In routability mode the placer inflates cells in crowded bins and raises the target
+# density to make room for them, which packed the north third (input registers, trims and
+# slots) to 66 to 71% while the middle held 33%. Global routing then led nets around that
+# corner, and the longest detours broke the slew limit after detailed routing. The target
+# density may rise to 0.60 at most, which evens the north out to 58 to 59% and leaves one
+# detoured net instead of six at global route.
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.60
 export POST_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/placed_report.tcl
 
 # CLOCK TREE, ROUTING AND FINISHING

@@ -87,8 +87,25 @@ $(BAND_STAMPS)/route.sha: $(BAND_RESULTS)/4_cts.odb band-stamps
 $(BAND_RESULTS)/5_1_grt.odb: $(BAND_STAMPS)/route.sha
 	$(BAND_ORFS) do-5_1_grt
 
-$(BAND_RESULTS)/5_route.odb: $(BAND_RESULTS)/5_1_grt.odb
-	$(BAND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(BAND_RESULTS)/5_3_fillcell.odb: $(BAND_RESULTS)/5_1_grt.odb
+	$(BAND_ORFS) do-5_2_route do-5_3_fillcell
+
+# ELECTRICAL REPAIR ON THE ROUTED BAND
+# The routed band is extracted in one session and repaired in another (eco.tcl), which
+# writes 5_route.odb for the final stage. Only nets whose pins changed or moved are
+# routed again.
+BAND_ECO_INPUTS := flow/evb_band/eco.tcl flow/evb_band/after_place.mk $(BAND_SETTINGS)
+BAND_ECO = $(BAND_ORFS) run RUN_SCRIPT=$(abspath flow/evb_band/eco.tcl)
+
+$(BAND_STAMPS)/eco.sha: $(BAND_RESULTS)/5_3_fillcell.odb band-stamps
+	$(call band_stamp,$@,$(BAND_RESULTS)/5_3_fillcell.odb $(BAND_ECO_INPUTS))
+
+$(BAND_RESULTS)/5_route.odb: $(BAND_STAMPS)/eco.sha
+	rm -f $(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc
+	$(BAND_ECO) RUN_LOG_NAME_STEM=5_4_eco_extract EVB_ECO_STEP=extract
+	$(BAND_ECO) RUN_LOG_NAME_STEM=5_4_eco EVB_ECO_STEP=repair
+	! grep -E '^(\[ERROR|Error)' $(BAND_LOGS)/5_4_eco_extract.log $(BAND_LOGS)/5_4_eco.log
+	test -s $(BAND_RESULTS)/5_route.odb
 
 band-grt: $(BAND_RESULTS)/5_1_grt.odb
 band-route: $(BAND_RESULTS)/5_route.odb
@@ -114,21 +131,26 @@ band-final: $(BAND_RESULTS)/6_final.gds
 
 # VIEWS FOR THE TOP
 # Each Liberty view is written in a session with its corner alone, because with several
-# corners loaded the fast view takes the slow clock-to-output.
+# corners loaded the fast view takes the slow clock-to-output. A second session of the
+# corner raises the setup and hold values to the derated checks, which the model writer
+# leaves out.
 BAND_VIEWS := $(BAND_WORK)/views
 BAND_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 BAND_VIEW_FILES := $(BAND_VIEWS)/evb_band.lef $(BAND_VIEWS)/evb_band.gds \
   $(foreach corner,$(BAND_VIEW_CORNERS),$(BAND_VIEWS)/evb_band_$(corner).lib)
 
-$(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds flow/evb_band/views.tcl $(BAND_SDC)
+BAND_VIEW_ENV = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp \
+  EVB_CELL_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib EVB_VIEW_RESULTS=$(BAND_RESULTS) \
+  EVB_VIEW_SDC=$(abspath $(BAND_SDC)) EVB_VIEW_OUT=$(BAND_VIEWS) \
+  EVB_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+$(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds flow/evb_band/views.tcl flow/evb_band/view_checks.tcl $(BAND_SDC)
 	mkdir -p $(BAND_VIEWS)
 	for corner in $(BAND_VIEW_CORNERS); do \
-	  env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp EVB_VIEW_CORNER=$$corner \
-	    EVB_CELL_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib EVB_VIEW_RESULTS=$(BAND_RESULTS) \
-	    EVB_VIEW_SDC=$(abspath $(BAND_SDC)) EVB_VIEW_OUT=$(BAND_VIEWS) \
-	    EVB_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	    openroad -no_init -exit -threads 6 flow/evb_band/views.tcl > $(BAND_VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(BAND_VIEWS)/$$corner.log; exit 1; }; \
+	  $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 6 flow/evb_band/views.tcl \
+	    > $(BAND_VIEWS)/$$corner.log 2>&1 || { tail -20 $(BAND_VIEWS)/$$corner.log; exit 1; }; \
+	  $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 6 flow/evb_band/view_checks.tcl \
+	    > $(BAND_VIEWS)/$${corner}_checks.log 2>&1 || { tail -20 $(BAND_VIEWS)/$${corner}_checks.log; exit 1; }; \
 	done
 	cp $(BAND_RESULTS)/6_final.gds $(BAND_VIEWS)/evb_band.gds
 

@@ -1,0 +1,114 @@
+# MODEL CONSTRAINTS
+set channel [open $view_lib]
+set lines [split [read $channel] "\n"]
+close $channel
+
+set pin ""
+set related ""
+set kind ""
+set edge ""
+set model {}
+set index 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^"\)]+)"?\)\s*\{} $line -> pin]} {
+    set related ""
+    set kind ""
+  } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set related ""
+    set kind ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> kind]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+  } elseif {[regexp {^\s*values\("([-0-9.eE]+)"\);} $line -> value] && $kind in {setup_rising hold_rising}} {
+    dict set model [list $pin $related $kind $edge] [list $index $value]
+  }
+  incr index
+}
+if {![dict size $model]} {
+  error "view_checks: no setup or hold constraint in $view_lib"
+}
+
+# CHECKS WITH DERATES
+# write_timing_model leaves out set_timing_derate, so its constraints are nominal. Each
+# input is timed here from an edge at its pin, on each clock the model relates it to,
+# against every check (setup, hold, recovery, removal, clock gating) with the derates.
+# Clock to output stays nominal, because the chip's own derates on the instance give its
+# late and early values. Paths under set_max_delay end as no check and are left out.
+set measured {}
+foreach clock [get_clocks *] {
+  set clock_name [get_name $clock]
+  set ports {}
+  dict for {key entry} $model {
+    if {[lindex $key 1] eq $clock_name} {
+      lappend ports [lindex $key 0]
+    }
+  }
+  set ports [lsort -unique $ports]
+  if {![llength $ports]} {
+    continue
+  }
+  set_input_delay 0 -clock $clock [get_ports $ports]
+  foreach port $ports {
+    foreach {edge from} {rise -rise_from fall -fall_from} {
+      foreach path_end [find_timing_paths $from [get_ports $port] -path_delay min_max \
+                          -group_path_count 100 -endpoint_path_count 1] {
+        if {![$path_end is_check] || [$path_end is_path_delay]} {
+          continue
+        }
+        set target_edge [$path_end target_clk_edge]
+        if {[get_name [$target_edge clock]] ne $clock_name || [$target_edge transition] ni {rise ^}} {
+          continue
+        }
+        set arrival [expr {[$path_end data_arrival_time] * 1e9}]
+        set latency [expr {[$path_end target_clk_delay] * 1e9}]
+        set margin [expr {[$path_end margin] * 1e9}]
+        if {[$path_end min_max] eq "max"} {
+          set key [list $port $clock_name setup_rising $edge]
+          set value [expr {$arrival - $latency + $margin}]
+        } else {
+          set key [list $port $clock_name hold_rising $edge]
+          set value [expr {$latency + $margin - $arrival}]
+        }
+        if {![dict exists $measured $key] || $value > [dict get $measured $key]} {
+          dict set measured $key $value
+        }
+      }
+    }
+  }
+  unset_input_delay -clock $clock [get_ports $ports]
+}
+
+# LIBERTY
+# A value is raised where the derated check needs more than the model states, never lowered.
+set raised 0
+set kept 0
+set largest 0.0
+dict for {key value} $measured {
+  if {![dict exists $model $key]} {
+    error "view_checks: the model has no scalar $key constraint to carry [format %.5f $value] ns"
+  }
+  lassign [dict get $model $key] index written
+  if {$value > $written} {
+    lset lines $index [regsub {values\("[^"]*"\)} [lindex $lines $index] [format {values("%.5f")} $value]]
+    set largest [expr {max($largest, $value - $written)}]
+    incr raised
+  } else {
+    incr kept
+  }
+  if {$value - $written > 0.2} {
+    puts [format "view_checks: %s %s %s %s %.5f ns in the model, %.5f with derates" {*}$key $written $value]
+  }
+}
+set unmeasured {}
+foreach key [dict keys $model] {
+  if {![dict exists $measured $key]} {
+    lappend unmeasured $key
+  }
+}
+puts [format "view_checks: %d constraints raised (at most %.3f ns), %d kept, %d without a check here%s" \
+  $raised $largest $kept [llength $unmeasured] [expr {[llength $unmeasured] ? ": [lrange $unmeasured 0 3]" : ""}]]
+
+set channel [open $view_lib w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+puts "view_checks: checks with derates carried in $view_lib"
