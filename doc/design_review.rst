@@ -59,8 +59,8 @@ covers it. Bench runs are named by their ``+test`` argument.
    * - R9
      - The SRAM Liberty limits addr0 and wmask0 to a 0.04 ns slew, which a shared buffer misses by far.
      - medium
-     - A strong driver against each of the 52 pins, with its own pre-driver, kept out of repair.
-     - slew report on the SRAM pins at every corner after routing
+     - An inverting clkinv_16 driver against each of the 52 pins, fed by a bufinv_16 pre-driver beside it, the driver and its nets kept out of repair.
+     - sign-off's electrical check of the top at every corner, which holds the pins to the macro's own limit
    * - S1
      - A ring reset 15 ns after an update cleared the held data before the core's copy, which then copied cleared data, and a toggle falling on reset could race the flag.
      - high

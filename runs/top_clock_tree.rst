@@ -150,3 +150,31 @@ session, band registers as pin arrival plus the band view's insertion delay):
   ss      4.444 ns, 4.200 to 4.908      4.520 to 4.796   4.344 to 4.347   0.057 to 0.060 ns
   tt      2.516 ns, 2.379 to 2.815      2.575 to 2.740   2.467 to 2.469   0.035 to 0.036 ns
   ff      1.681 ns, 1.580 to 1.883      1.730 to 1.830   1.676 to 1.677   0.026 to 0.027 ns
+
+Where the shift hold miss comes from
+------------------------------------
+
+The worst shift-mode endpoint of top sign-off run 4 at ss, with both clock paths read
+in full from the report:
+
+::
+
+  common   clk, clock_root, clock_delay_top_1/0, clock_top_head          1.648 early, 1.822 late
+  launch   clkbuf_0_clk, delaybuf_35_clk, ring_clock_tap_buffer,
+           u_ring_clock_mux, clkbuf_regs_1_clk, two ring tree levels
+           u_ring_top/capture_request CLK                               3.581 (early)
+  capture  delaybuf_36 to delaybuf_40, clkbuf_regs_0_clk, four register tree levels
+           u_ring_top/u_request_sync/sync_stage1 CLK                    4.816 (late)
+  clock to Q 0.687, uncertainty 0.050, CRPR -0.174, hold time -0.203    slack -0.220
+
+Without the 5% derates the launch edge is at 3.77 ns, which is where the tap's own
+estimate on global routes put the ring registers (3.80 ns). The ring path did not move.
+The capture register, however, is 0.96 ns later than the top's mean (3.63 ns), because
+the register tree behind the five delay buffers that wait for the band trunk has its
+deepest leaves there. The tap aims the ring registers at the mean of all top registers,
+not at the synchronizers that their paths end on, and the derates then add 5% of each
+path beyond the common part: 0.19 ns early on the launch side and 0.23 ns late on the
+capture side. Those 0.42 ns, less the 0.17 ns of common path credit, are the "0.4 ns"
+that the run 11 record left unexplained. The tap puts the ring registers where it aims,
+so it stays, and the crossing paths get hold repair in the shift mode instead
+(shift_hold.tcl, after the tree).

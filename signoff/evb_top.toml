@@ -29,24 +29,6 @@ lef = "build/evb_top/band_views/evb_band.lef"
 gds = "build/evb_top/band_views/evb_band.gds"
 lib = { slow = "build/evb_top/band_views/evb_band_slow.lib", typical = "build/evb_top/band_views/evb_band_typical.lib", fast = "build/evb_top/band_views/evb_band_fast.lib" }
 
-[[timing.macro_pin]]
-name = [
-  "u_sram/u_sram0/addr0[0]", "u_sram/u_sram0/addr0[1]", "u_sram/u_sram0/addr0[2]", "u_sram/u_sram0/addr0[3]",
-  "u_sram/u_sram0/addr0[4]", "u_sram/u_sram0/addr0[5]", "u_sram/u_sram0/addr0[6]", "u_sram/u_sram0/addr0[7]",
-  "u_sram/u_sram0/addr0[8]", "u_sram/u_sram0/wmask0[0]", "u_sram/u_sram0/wmask0[1]", "u_sram/u_sram0/wmask0[2]",
-  "u_sram/u_sram0/wmask0[3]", "u_sram/u_sram1/addr0[0]", "u_sram/u_sram1/addr0[1]", "u_sram/u_sram1/addr0[2]",
-  "u_sram/u_sram1/addr0[3]", "u_sram/u_sram1/addr0[4]", "u_sram/u_sram1/addr0[5]", "u_sram/u_sram1/addr0[6]",
-  "u_sram/u_sram1/addr0[7]", "u_sram/u_sram1/addr0[8]", "u_sram/u_sram1/wmask0[0]", "u_sram/u_sram1/wmask0[1]",
-  "u_sram/u_sram1/wmask0[2]", "u_sram/u_sram1/wmask0[3]", "u_sram/u_sram2/addr0[0]", "u_sram/u_sram2/addr0[1]",
-  "u_sram/u_sram2/addr0[2]", "u_sram/u_sram2/addr0[3]", "u_sram/u_sram2/addr0[4]", "u_sram/u_sram2/addr0[5]",
-  "u_sram/u_sram2/addr0[6]", "u_sram/u_sram2/addr0[7]", "u_sram/u_sram2/addr0[8]", "u_sram/u_sram2/wmask0[0]",
-  "u_sram/u_sram2/wmask0[1]", "u_sram/u_sram2/wmask0[2]", "u_sram/u_sram2/wmask0[3]", "u_sram/u_sram3/addr0[0]",
-  "u_sram/u_sram3/addr0[1]", "u_sram/u_sram3/addr0[2]", "u_sram/u_sram3/addr0[3]", "u_sram/u_sram3/addr0[4]",
-  "u_sram/u_sram3/addr0[5]", "u_sram/u_sram3/addr0[6]", "u_sram/u_sram3/addr0[7]", "u_sram/u_sram3/addr0[8]",
-  "u_sram/u_sram3/wmask0[0]", "u_sram/u_sram3/wmask0[1]", "u_sram/u_sram3/wmask0[2]", "u_sram/u_sram3/wmask0[3]",
-]
-reason = "The SRAM Liberty limits addr0 and wmask0 to a 0.04 ns slew. Each pin has its own buf_12 placed against it, and at ss no kit cell drives the pin under 0.04 ns (0.050 to 0.060 ns measured on buf_12). The pins are held to the SDC's limit instead."
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

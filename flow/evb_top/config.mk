@@ -67,8 +67,13 @@ export EVB_SRAM_HALO = 2.0
 # offset and put the SRAM tops level with the band tops, so the met5 pair of the north
 # strip feeds these rows too. One tile left a channel without VSS (PDN-0179).
 export EVB_SRAM_NORTH_GAP = 13.8
-export EVB_SRAM_DRIVER = sky130_fd_sc_hd__buf_12
-export EVB_SRAM_PREDRIVER = sky130_fd_sc_hd__buf_4
+# The SRAM Liberty limits addr0 and wmask0 to 0.04 ns of slew between 10% and 90%, which
+# is 0.030 ns in the cells' 20% to 80%. At ss, with 7.5 to 9.2 fF on the pin, clkinv_16
+# fed by clkinv_16 and buf_12 gives 0.036 to 0.038 ns in the macro's terms whatever the
+# slew ahead of the chain. bufinv_16 ahead of clkinv_16 gave 0.041 to 0.043 ns, and
+# buf_12 alone 0.060 ns, because of their own small first stages.
+export EVB_SRAM_DRIVER = sky130_fd_sc_hd__clkinv_16
+export EVB_SRAM_PREDRIVERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_12
 export EVB_SRAM_RECEIVER = sky130_fd_sc_hd__buf_4
 export EVB_SOUTH_CHANNEL_LAYER = met3
 export EVB_SOUTH_PIN_LAYER = met2

@@ -19,3 +19,9 @@ export EVB_TAP_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # (about 100 ps at the typical corner, against sign-off's 150 ps there). One leaf that
 # spanned 250 um of the south channel read 156 ps at the typical corner.
 export EVB_CLOCK_SPLIT_SLEW = 0.15
+
+# HOLD IN SHIFT
+# A stage after the tree repairs hold with the shift SDC and then setup with the functional
+# one (shift_hold.tcl). Its margin is twice the flow's, since no later stage repairs shift.
+export EVB_SHIFT_SDC = $(EVB_ROOT)/constraints/evb_top_shift.sdc
+export EVB_SHIFT_HOLD_MARGIN = 0.1

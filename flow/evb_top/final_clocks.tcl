@@ -21,7 +21,7 @@ read_sdc $::env(EVB_ROOT)/constraints/evb_top_func.sdc
 report_clock_arrivals $::env(EVB_REPORT) extracted
 
 # SRAM ADDRESS AND MASK SLEWS
-# The macros' own limit is 0.04 ns, which no kit cell meets at the slow corner.
+# The macros' own limit is 0.04 ns, which sign-off holds them to at every corner.
 set slews {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(EVB_SRAM)"] -filter "direction == input"] {
   set name [get_full_name $pin]

@@ -118,8 +118,8 @@ TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_COMMON)/tie_padding.tcl $(TOP_COMMON)/p
   $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/port_buffers.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/place_resize.tcl
 
 TOP_CTS_INPUTS = $(TOP_CTS_CONFIG) $(TOP_COMMON)/post_cts.tcl $(TOP_COMMON)/tie_padding.tcl \
-  $(addprefix $(TOP_FLOW)/, cts_prepare.tcl clock_trunk.tcl clock_measure.tcl ring_clock_tap.tcl post_cts.tcl) \
-  $(TOP_COMMON)/clock_split.tcl
+  $(addprefix $(TOP_FLOW)/, cts_prepare.tcl clock_trunk.tcl clock_measure.tcl ring_clock_tap.tcl post_cts.tcl shift_hold.tcl) \
+  $(TOP_COMMON)/clock_split.tcl $(EVB_ROOT)/constraints/evb_top_shift.sdc
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) $(addprefix $(TOP_FLOW)/, global_route_setup.tcl hit_buffers.tcl tie_merge.tcl global_route_finish.tcl)
 TOP_ROUTE_INPUTS = $(TOP_ROUTE_CONFIG)
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) $(wildcard $(TOP_BAND_VIEW_DIR)/evb_band.gds)
@@ -155,6 +155,9 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sum $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sum $(TOP_STAMPS)/place.done
 	$(TOP_ORFS_CTS) clean_cts
 	$(TOP_ORFS_CTS) do-cts
+	$(TOP_ORFS_CTS) run RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold EVB_HOLD_STEP=shift
+	$(TOP_ORFS_CTS) run RUN_SCRIPT=$(TOP_FLOW)/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_func_setup EVB_HOLD_STEP=func
+	! grep -E '^(\[ERROR|Error)' $(TOP_WORK)/logs/sky130hd/evb_top/base/4_2_shift_hold.log $(TOP_WORK)/logs/sky130hd/evb_top/base/4_3_func_setup.log
 	touch $@
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum $(TOP_STAMPS)/cts.done

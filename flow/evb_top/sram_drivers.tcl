@@ -3,7 +3,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(EVB_SRAM_HALO) * $dbu)}]
 set driver_master [$db findMaster $::env(EVB_SRAM_DRIVER)]
-set predriver_master [$db findMaster $::env(EVB_SRAM_PREDRIVER)]
+set predriver_masters [lmap name $::env(EVB_SRAM_PREDRIVERS) {$db findMaster $name}]
 
 # SRAMS AND THEIR SURROUNDINGS
 set srams {}
@@ -94,13 +94,26 @@ proc rows_beside {rows box pin_x pin_y halo width} {
   return [lsort -integer -index 0 $candidates]
 }
 
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 926 "[$inst getName] has no output"
+}
+
 # DRIVERS
-# Each addr0 and wmask0 pin gets a strong driver in a row against it, at most a few
-# sites off the pin, and a pre-driver beside it or one row further out. The driver and
-# its two nets are kept out of repair, so that nothing is added between driver and pin.
-# The pre-driver stays free, because repair stops at a net whose load is kept.
+# Each addr0 and wmask0 pin gets an inverting driver in a row against it, at most a few
+# sites off the pin, and a chain of pre-drivers beside it or one row further out, listed
+# from the driver outwards. The macro's limit of 0.04 ns is read between 10% and 90%,
+# where the cells' slews are read between 20% and 80%, so the driver must give 0.030 ns
+# in the cells' terms. That needs its input slew near 0.06 ns, which only another x16
+# inverter next to it gives, and that one in turn needs a buffer ahead that does not pass
+# on the slew of the logic in front. The driver, the inner stages and their nets are
+# kept out of repair, so that nothing is added between them. The outer stage stays free,
+# because repair stops at a net whose load is kept.
 set driver_width [$driver_master getWidth]
-set predriver_width [$predriver_master getWidth]
 set count 0
 set index 0
 set kept {}
@@ -138,39 +151,53 @@ foreach name [lsort -dictionary [dict keys $srams]] {
     lassign $driver_place driver_x driver_row
     dict lappend occupied [lindex $driver_row 1] [list $driver_x [expr {$driver_x + $driver_width}]]
 
-    set predriver_place ""
-    foreach candidate [lrange $candidates $rank end] {
-      lassign $candidate distance row start directions
-      set x [find_spot $occupied $row [expr {$driver_x - $predriver_width}] $directions $predriver_width 100]
-      if {$x ne ""} {
-        set predriver_place [list $x $row]
-        break
+    # Pre-drivers, each beside the stage it feeds
+    set stages [list [list $driver_master $driver_x $driver_row]]
+    set next_x $driver_x
+    foreach master $predriver_masters {
+      set width [$master getWidth]
+      set place ""
+      foreach candidate [lrange $candidates $rank end] {
+        lassign $candidate distance row start directions
+        set x [find_spot $occupied $row [expr {$next_x - $width}] $directions $width 100]
+        if {$x ne ""} {
+          set place [list $x $row]
+          break
+        }
       }
+      if {$place eq ""} {
+        utl::error FLW 924 "no row space near $name/$pin for its pre-driver [$master getName]"
+      }
+      lassign $place x row
+      dict lappend occupied [lindex $row 1] [list $x [expr {$x + $width}]]
+      lappend stages [list $master $x $row]
+      set next_x $x
     }
-    if {$predriver_place eq ""} {
-      utl::error FLW 924 "no row space near $name/$pin for its pre-driver"
-    }
-    lassign $predriver_place predriver_x predriver_row
-    dict lappend occupied [lindex $predriver_row 1] [list $predriver_x [expr {$predriver_x + $predriver_width}]]
 
+    # Instances and nets, from the pin outwards
     set stem sram_driver_${index}_${bus}_${bit}
-    set driver [odb::dbInst_create $block $driver_master $stem]
-    set predriver [odb::dbInst_create $block $predriver_master ${stem}_pre]
-    set pin_net [odb::dbNet_create $block ${stem}_pin]
-    set feed_net [odb::dbNet_create $block ${stem}_feed]
+    set net [odb::dbNet_create $block ${stem}_pin]
     $iterm disconnect
-    $iterm connect $pin_net
-    [$driver findITerm X] connect $pin_net
-    [$driver findITerm A] connect $feed_net
-    [$predriver findITerm X] connect $feed_net
-    [$predriver findITerm A] connect $source
-
-    foreach {inst x row} [list $driver $driver_x $driver_row $predriver $predriver_x $predriver_row] {
+    $iterm connect $net
+    lappend kept $net
+    set last [expr {[llength $stages] - 1}]
+    set stage_index 0
+    foreach stage $stages {
+      lassign $stage master x row
+      set inst [odb::dbInst_create $block $master [expr {$stage_index ? "${stem}_pre$stage_index" : $stem}]]
+      [output_iterm $inst] connect $net
+      if {$stage_index == $last} {
+        [$inst findITerm A] connect $source
+      } else {
+        set net [odb::dbNet_create $block ${stem}_feed[expr {$stage_index + 1}]]
+        [$inst findITerm A] connect $net
+        lappend kept $inst $net
+      }
       $inst setOrient [lindex $row 4]
       $inst setLocation $x [lindex $row 1]
       $inst setPlacementStatus FIRM
+      incr stage_index
     }
-    lappend kept $driver $pin_net $feed_net
     incr count
   }
   incr index
