@@ -12,6 +12,8 @@ all: band-place top-place
 include flow/evb_band/flow.mk
 include flow/evb_top/flow.mk
 include scripts/scripts.mk
+include scripts/bus_plan.mk
+include scripts/handoff.mk
 
 # MODEL AND VECTORS
 model-test:
