@@ -62,7 +62,12 @@ Timing at the boundary
   much earlier than the front-end and serializer registers.
 * ``ring_clk`` is asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are
   asynchronous and synchronized inside.
-* In scan shift the tester drives ``ring_clk`` with the shift clock as well.
+* In scan shift ``test_mode`` selects ``clk`` in every ring clock mux, so ``ring_clk``
+  clocks nothing and the tester may hold it low. The shift SDC still puts the shift
+  clock on the ``ring_clk`` port, because the band's timing view relates the band's
+  ring registers to its ``ring_clk`` pin and cannot show the mux behind it. Sign-off's
+  shift mode at the top therefore times those registers from that pin, and flat timing,
+  which reads the band netlists, is the check that times the shift paths as built.
 * The SRAMs' ``addr0`` and ``wmask0`` pins have a 0.04 ns slew limit in their Liberty,
   which no kit cell meets at the slow corner. Each pin has its own buf_12 against it,
   and on the routed top the slews are 0.057 to 0.060 ns at ss (``make

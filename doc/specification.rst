@@ -465,12 +465,63 @@ through ``evb_clock_mux``, and both resets are held inactive. Clock gates
 ``scan_en`` is high. The modes are ``func`` (``scan_en`` 0, ``test_mode`` 0) and
 ``shift`` (``scan_en`` 1, ``test_mode`` 1, ``clk`` at 50 ns).
 
+Size
+----
+
+The first estimate gave the band about 17,000 cells (5,000 scan flip-flops and 12,000
+other cells) and the top about 15,000. Synthesis at ``K = 3``, the smallest accepted
+value, gives the band 27,507 cells and the top about 8,600, and these counts are now
+the planned size. The flip-flops came close to the estimate. The logic around them did
+not, because every compare in the sorter and the window check is an 18-bit modular
+compare with carry lookahead, and every compare-exchange drives 23-bit muxes.
+
+.. list-table:: Band cells after synthesis, ``K = 3``
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - area (um2)
+   * - ``evb_sorter``
+     - 10,999
+     - 725
+     - 58,297
+   * - ``evb_band_input``
+     - 4,837
+     - 1,856
+     - 53,732
+   * - ``evb_window_check``
+     - 4,540
+     - 17
+     - 19,442
+   * - ``evb_slots``
+     - 2,669
+     - 960
+     - 26,463
+   * - ``evb_band_sums``
+     - 2,492
+     - 265
+     - 16,321
+   * - presence, window, adjacency, result chain and ring segment
+     - 1,970
+     - 788
+     - 24,237
+   * - band
+     - 27,507
+     - 4,611
+     - 198,492
+
+The sorter and the window check together hold 15,539 cells, of which only 742 are
+flip-flops. Trial synthesis at ``K = 4`` gave 29,970 cells, so no accepted value
+comes near the first estimate, and the design is neither padded nor cut to meet it.
+The top synthesizes to 8,571 cells with the bands as black boxes.
+
 Floorplan
 ---------
 
 The band outline is fixed by its cells at 54% utilization of the core after the
 clock tree and repair. With ``K = 3`` synthesis gives 198,492 um2 of cells with
-4,559 flip-flops. Scan twins, port buffers and taps bring the placed band to
+4,611 flip-flops. Scan twins, port buffers and taps bring the placed band to
 245,470 um2, and the clock tree, timing repair and antenna diodes add about 26,000 um2
 more, 7 points of the core. The core is therefore about 271,000 / 0.54, or
 502,000 um2. The top's die must be 4:1 with four bands, three channels under 20 um, a
@@ -512,8 +563,11 @@ These outlines are frozen with the RTL:
   clock, chip select, write enable and upper address pins on each macro's west edge.
   The top edges of the macros lie 0.72 um above a multiple of 6.9 um, where the router
   reaches their pins.
-* Each of the 52 ``addr0`` and ``wmask0`` pins has its own buf_12 driver placed
-  against it, fixed and kept out of repair, fed by a buf_4 pre-driver. Each of the
+* Each of the 52 ``addr0`` and ``wmask0`` pins has its own clkinv_16 driver placed
+  against it, fixed and kept out of repair, fed by a bufinv_16 pre-driver beside it.
+  The pair keeps the signal's polarity, and the pre-driver's own first stage keeps the
+  driver's input slew at about 0.10 ns at ss whatever the logic in front, so the pin
+  sees 0.031 to 0.033 ns against the macro's limit of 0.04 ns (buf_12 gave 0.050 ns). Each of the
   128 ``dout0`` pins drives a buf_4 receiver against it in the same way, so that no
   wire or antenna diode of the read data loads the macro pin.
 * The event and ring ports sit on the east edge inside the strip, ``clk`` enters on

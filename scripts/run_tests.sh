@@ -42,7 +42,7 @@ signoff_step() {
 # These need only the sources, so they run beside the flow.
 (
   step model_test python3 tests/test_model.py
-  signoff_step band_function signoff/evb_band.toml --only lock,design,bench,coverage
+  signoff_step band_function signoff/evb_band.toml --only lock,design,bench,coverage,mutants
   signoff_step top_function signoff/evb_top.toml --only lock,design,bench,coverage,mutants
 ) &
 function_jobs=$!
