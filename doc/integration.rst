@@ -74,3 +74,43 @@ Timing at the boundary
   top-clock-report`` gives every corner). Each ``dout0`` pin drives a buf_4 receiver
   placed against it. The macros have only a typical Liberty, so every figure that involves
   them is an estimate.
+
+Scan protocol
+-------------
+
+The block has twelve chains, each from ``scan_in[n]`` to ``scan_out[n]``, stitched by
+location after placement. Each band holds chains ``2k`` and ``2k + 1`` of 2,306 and
+2,305 flip-flops, and the top holds chains 8 to 11 of 428, 427, 428 and 427 flip-flops.
+A chain that crosses from the ring registers into the core registers has one lockup
+latch there.
+
+* Hold ``test_mode`` at 1 for the whole test, so that every ring register runs on
+  ``clk`` and both resets are held inactive inside the block. ``rst_n`` and
+  ``ring_rst_n`` should also be held inactive at the ports.
+* Shift with ``scan_en`` at 1 and ``clk`` at 50 ns. Every clock gate passes ``clk``
+  while ``scan_en`` is high.
+* Capture with ``scan_en`` at 0 for one ``clk`` edge. ``ring_clk`` is not used.
+* Unload takes as many shift cycles as the longest chain, 2,306.
+
+The scan shift simulation (``make scan-shift``) pushes a pattern through each chain of
+the final netlists and checks that it returns after exactly the chain's length.
+
+Ring protocol
+-------------
+
+The configuration ring is a shift register of every band segment and the top segment,
+from ``ring_din`` through band 0 to band 3 and the top to ``ring_dout``, all on
+``ring_clk``. The Whetstone-EVB interface gives the segment layout and the outcome of
+each operation.
+
+* Shift: ``ring_shift`` high for one ``ring_clk`` edge per bit.
+* Update: ``ring_update`` high for one edge copies every shift register into its held
+  registers and flips the update toggle. Once the toggle is synchronized, the core
+  copies the held configuration, and every band changes in the same core cycle.
+* Capture: ``ring_capture`` high for one edge loads the shift registers from the held
+  registers and requests a status snapshot. When the core's acknowledge returns, the
+  snapshot is loaded into the top segment's status fields with its valid bit, ready to
+  be shifted out.
+* ``ring_rst_n`` low resets the ring alone. It sets the core's ring-in-reset flag at
+  once, so no update or acknowledgement crosses while the ring is in reset.
+

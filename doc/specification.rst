@@ -564,10 +564,12 @@ These outlines are frozen with the RTL:
   The top edges of the macros lie 0.72 um above a multiple of 6.9 um, where the router
   reaches their pins.
 * Each of the 52 ``addr0`` and ``wmask0`` pins has its own clkinv_16 driver placed
-  against it, fixed and kept out of repair, fed by a bufinv_16 pre-driver beside it.
-  The pair keeps the signal's polarity, and the pre-driver's own first stage keeps the
-  driver's input slew at about 0.10 ns at ss whatever the logic in front, so the pin
-  sees 0.031 to 0.033 ns against the macro's limit of 0.04 ns (buf_12 gave 0.050 ns). Each of the
+  against it, fed by a second clkinv_16 and a buf_12 beside it. The macro's Liberty
+  reads its 0.04 ns limit between 10% and 90% of the swing, the cells read theirs
+  between 20% and 80%, so the driver must give 0.030 ns in the cells' terms. It does
+  so only with an input slew near 0.06 ns, which the second inverter gives, and the
+  buf_12 keeps the slew of the logic in front from reaching it. The two inverters and
+  their nets are fixed and kept out of repair. Each of the
   128 ``dout0`` pins drives a buf_4 receiver against it in the same way, so that no
   wire or antenna diode of the read data loads the macro pin.
 * The event and ring ports sit on the east edge inside the strip, ``clk`` enters on

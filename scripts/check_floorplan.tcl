@@ -615,6 +615,10 @@ proc check_top {} {
   report $covered "channel blockage" "soft placement blockage over the channel between the SRAM columns"
 
   # SRAM PIN DRIVERS
+  # A clkinv_16 is 11 um wide, more than the pitch of the mask pins, so neighbouring
+  # drivers share the row against the macro and the next one. 12 um covers a driver one
+  # row out and half its width aside.
+  set driver_reach 12.0
   set found 0
   set problems {}
   foreach sram $srams {
@@ -639,7 +643,7 @@ proc check_top {} {
       set cell [$driver getBBox]
       set dx [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
       set dy [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
-      if {[um [expr {$dx + $dy}]] > 10.0 || ![$driver isDoNotTouch] || ![$net isDoNotTouch] || [$driver getPlacementStatus] ne "FIRM"} {
+      if {[um [expr {$dx + $dy}]] > $driver_reach || ![$driver isDoNotTouch] || ![$net isDoNotTouch] || [$driver getPlacementStatus] ne "FIRM"} {
         lappend problems "[$driver getName] [format %.1f [um [expr {$dx + $dy}]]] um"
         continue
       }
@@ -647,7 +651,7 @@ proc check_top {} {
     }
   }
   report [expr {$found == 52 && ![llength $problems]}] "sram pin drivers" \
-    "$found of 52 addr0 and wmask0 pins with a fixed, kept driver within 10 um[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
+    "$found of 52 addr0 and wmask0 pins with a fixed, kept driver within $driver_reach um[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
 
   # PIN SIDES
   set hit_layers [lsort -unique [lmap bterm [ports_matching {^hit_}] {port_layer $bterm}]]

@@ -122,6 +122,7 @@ TOP_CTS_INPUTS = $(TOP_CTS_CONFIG) $(TOP_COMMON)/post_cts.tcl $(TOP_COMMON)/tie_
   $(TOP_COMMON)/clock_split.tcl $(EVB_ROOT)/constraints/evb_top_shift.sdc
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) $(addprefix $(TOP_FLOW)/, global_route_setup.tcl hit_buffers.tcl tie_merge.tcl global_route_finish.tcl)
 TOP_ROUTE_INPUTS = $(TOP_ROUTE_CONFIG)
+TOP_ECO_INPUTS = $(TOP_ROUTE_CONFIG) $(EVB_ROOT)/flow/common/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) $(wildcard $(TOP_BAND_VIEW_DIR)/evb_band.gds)
 
 $(eval $(call top_stage_sum,synth,TOP_SYNTH_INPUTS))
@@ -130,6 +131,7 @@ $(eval $(call top_stage_sum,place,TOP_PLACE_INPUTS))
 $(eval $(call top_stage_sum,cts,TOP_CTS_INPUTS))
 $(eval $(call top_stage_sum,grt,TOP_GRT_INPUTS))
 $(eval $(call top_stage_sum,route,TOP_ROUTE_INPUTS))
+$(eval $(call top_stage_sum,eco,TOP_ECO_INPUTS))
 $(eval $(call top_stage_sum,final,TOP_FINAL_INPUTS))
 
 # STAGES
@@ -169,19 +171,35 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/route.done
+# REPAIR ON THE ROUTED TOP
+# Extraction and repair in two sessions, as for the band (flow/common/eco.tcl). The diodes
+# that detailed routing adds after the global-route repair can take a long net over its
+# limit: one SRAM din0 net of top route run 14 carried 110 of them and 1.74 ns of slew.
+TOP_ECO = $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(EVB_ROOT)/flow/common/eco.tcl EVB_ECO_SLEW_MARGIN=20 EVB_ECO_CAP_MARGIN=20
+TOP_LOGS := $(TOP_WORK)/logs/sky130hd/evb_top/base
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum $(TOP_STAMPS)/route.done
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_extract EVB_ECO_STEP=extract
+	$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco EVB_ECO_STEP=repair
+	! grep -E '^(\[ERROR|Error)' $(TOP_LOGS)/5_4_eco_extract.log $(TOP_LOGS)/5_4_eco.log
+	test -s $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/eco.done
 	$(TOP_ORFS_ROUTE) clean_finish
 	$(TOP_ORFS_ROUTE) do-finish
 	$(TOP_ORFS_ROUTE) do-gds
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 
 # EARLY SIGN-OFF
