@@ -13,17 +13,15 @@ if {$::env(EVB_ECO_STEP) eq "extract"} {
   exit
 }
 
-# ELECTRICAL REPAIR ON THE ROUTED BAND
-# Repair reads the extracted loads. The routed band's misses sit on a few nets that the
-# router led around the crowded north-east corner, so repair buffers or upsizes their
-# drivers, and only the nets whose pins changed or moved are routed again.
+# REPAIR ON THE ROUTED DATABASE
+# Repair reads the extracted loads and buffers or upsizes the drivers of the few nets
+# that routing or its antenna diodes took over a limit. Only the nets whose pins changed
+# or moved are routed again.
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 set block [ord::get_db_block]
-# Repair chose a clkbuf_1 as a wire repeater on the slot gates' enable net, which cost
-# 0.58 ns of setup, so the smallest buffers are left out here as well.
-set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1]
+set_dont_use $::env(DONT_USE_CELLS)
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Cells and their places, and each net's pins, before the repair
@@ -53,100 +51,97 @@ global_route -start_incremental
 # routed band the window check's flags, which launch the adjacency outputs, came out
 # 0.34 ns after the mean behind two of the tree builder's delay buffers, where the
 # estimate before routing had seen less than the tree stage's limit of 0.2 ns. A gate
-# whose registers lie more than 0.2 ns after the mean on the extracted wires takes its
-# clock from the input of the delay buffer ahead of it, as the tree stage does.
-proc gated_registers {net} {
-  set registers {}
-  if {$net eq "NULL"} {
+# whose registers lie more than the limit after the mean on the extracted wires takes its
+# clock from the input of the delay buffer ahead of it, as the tree stage does. A level
+# that wants this step sets the limit (EVB_ECO_LATE_GATE_LIMIT).
+if {[info exists ::env(EVB_ECO_LATE_GATE_LIMIT)]} {
+  proc gated_registers {net} {
+    set registers {}
+    if {$net eq "NULL"} {
+      return $registers
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
+        lappend registers {*}[gated_registers [[$inst findITerm X] getNet]]
+      } else {
+        lappend registers [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
     return $registers
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[regexp {__s?df} [[$inst getMaster] getName]]} {
+      set pin [get_pins "[$inst getName]/CLK"]
+      if {"clk" in [get_property [get_property $pin clocks] full_name]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
-      lappend registers {*}[gated_registers [[$inst findITerm X] getNet]]
-    } else {
-      lappend registers [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set latest -1e9
+    foreach pin [gated_registers [[$inst findITerm GCLK] getNet]] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
-  }
-  return $registers
-}
-set arrivals {}
-foreach inst [$block getInsts] {
-  if {[regexp {__s?df} [[$inst getMaster] getName]]} {
-    set pin [get_pins "[$inst getName]/CLK"]
-    if {"clk" in [get_property [get_property $pin clocks] full_name]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+    if {$latest < $mean + $::env(EVB_ECO_LATE_GATE_LIMIT)} {
+      continue
     }
-  }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-foreach inst [$block getInsts] {
-  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set latest -1e9
-  foreach pin [gated_registers [[$inst findITerm GCLK] getNet]] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  if {$latest < $mean + 0.2} {
-    continue
-  }
-  set clock_iterm [$inst findITerm CLK]
-  set clock_net [$clock_iterm getNet]
-  set driver_iterm [$clock_net getFirstOutput]
-  set driver [expr {$driver_iterm eq "NULL" ? "" : [$driver_iterm getInst]}]
-  if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
-    puts [format "eco: %s registers at up to %.3f ns against a mean of %.3f, no delay buffer ahead, left" \
-      [$inst getName] $latest $mean]
-    continue
-  }
-  $clock_iterm disconnect
-  $clock_iterm connect [[$driver findITerm A] getNet]
-  puts [format "eco: %s registers at up to %.3f ns against a mean of %.3f, clock taken ahead of %s" \
-    [$inst getName] $latest $mean [$driver getName]]
-  if {[llength [$clock_net getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $clock_net
+    set clock_iterm [$inst findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    set driver_iterm [$clock_net getFirstOutput]
+    set driver [expr {$driver_iterm eq "NULL" ? "" : [$driver_iterm getInst]}]
+    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
+      puts [format "eco: %s registers at up to %.3f ns against a mean of %.3f, no delay buffer ahead, left" \
+        [$inst getName] $latest $mean]
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [[$driver findITerm A] getNet]
+    puts [format "eco: %s registers at up to %.3f ns against a mean of %.3f, clock taken ahead of %s" \
+      [$inst getName] $latest $mean [$driver getName]]
+    if {[llength [$clock_net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $clock_net
+    }
   }
 }
 
 # ELECTRICAL REPAIR
-# Nets on paths within 0.3 ns of failing setup are held to their drivers' own limits,
-# without the margins. With them, repair split the slot gates' enable net (79 fF on an
-# o31ai_4 that may drive 86 fF) behind a small buffer, which cost 0.28 ns of setup on the
-# band's tightest path, and the estimates below did not see it.
-set critical_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  if {![llength $pin]} {
-    continue
-  }
-  set slack [get_property $pin slack_max]
-  if {[string is double -strict $slack] && $slack < 0.3} {
-    $net setDoNotTouch 1
-    lappend critical_nets $net
-  }
-}
-puts "eco: [llength $critical_nets] nets within 0.3 ns of failing setup repaired without margins"
-repair_design -slew_margin $::env(EVB_ECO_SLEW_MARGIN) -cap_margin $::env(EVB_ECO_CAP_MARGIN) -verbose
-foreach net $critical_nets {
-  $net setDoNotTouch 0
-}
-repair_design -verbose
+# Buffers under x4 are left out. Repair otherwise split the slot gates' enable net (79 fF
+# on an o31ai_4 that may drive 86 fF) behind a clkbuf_1, and then a clkbuf_2, which cost
+# 0.58 and 0.28 ns of setup on the band's tightest path. Kept out of repair, the same net
+# read 91 fF in sign-off after routing.
+set_dont_use [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2]
 
-# Setup on the repaired nets, with 0.1 ns in hand for the new wires. New nets get
-# placement estimates, and nets that repair split keep their extracted loads, which
-# overstates them.
+# Repair leaves nets alone that case analysis holds constant, but sign-off still holds
+# them to the slew limit, and the top's test_mode net runs 2 mm along the south channel
+# to band 0 (1.545 ns in top sign-off run 5). A level names such ports with their values
+# (EVB_ECO_STATIC_PORTS), and their case is lifted while repair runs.
+set static_ports [expr {[info exists ::env(EVB_ECO_STATIC_PORTS)] ? $::env(EVB_ECO_STATIC_PORTS) : {}}]
+foreach {port value} $static_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $::env(EVB_ECO_SLEW_MARGIN) -cap_margin $::env(EVB_ECO_CAP_MARGIN) -verbose
+foreach {port value} $static_ports {
+  set_case_analysis $value [get_ports $port]
+}
+
+# Setup on the repaired nets, with the margin that the flow keeps before routing, since
+# sign-off's slow corner reads the tightest paths about 0.28 ns slower than the flow's
+# extraction. New nets get placement estimates, and nets that repair split keep their
+# extracted loads, which overstates them.
 estimate_parasitics -placement
 read_spef $spef
-repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -setup -setup_margin 0.3 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

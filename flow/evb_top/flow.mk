@@ -175,7 +175,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
 # Extraction and repair in two sessions, as for the band (flow/common/eco.tcl). The diodes
 # that detailed routing adds after the global-route repair can take a long net over its
 # limit: one SRAM din0 net of top route run 14 carried 110 of them and 1.74 ns of slew.
-TOP_ECO = $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(EVB_ROOT)/flow/common/eco.tcl EVB_ECO_SLEW_MARGIN=20 EVB_ECO_CAP_MARGIN=20
+TOP_ECO = $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(EVB_ROOT)/flow/common/eco.tcl EVB_ECO_SLEW_MARGIN=20 EVB_ECO_CAP_MARGIN=20 \
+  EVB_ECO_STATIC_PORTS="test_mode 0"
 TOP_LOGS := $(TOP_WORK)/logs/sky130hd/evb_top/base
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum $(TOP_STAMPS)/route.done
