@@ -514,7 +514,7 @@ compare with carry lookahead, and every compare-exchange drives 23-bit muxes.
 The sorter and the window check together hold 15,539 cells, of which only 742 are
 flip-flops. Trial synthesis at ``K = 4`` gave 29,970 cells, so no accepted value
 comes near the first estimate, and the design is neither padded nor cut to meet it.
-The top synthesizes to 8,571 cells with the bands as black boxes.
+The top synthesizes to 8,563 cells besides its four bands and four SRAMs.
 
 Floorplan
 ---------

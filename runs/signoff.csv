@@ -1,31 +1,31 @@
 name,figure,value
 evb_band,bench_cycles_per_event,10
 evb_band,bench_latency_cycles,17
-evb_band,cell_area_um2,262941
+evb_band,cell_area_um2,261228
 evb_band,core_area_um2,502682
 evb_band,die_area_um2,517376
 evb_band,excepted_endpoints,296
 evb_band,exceptions,8
-evb_band,hold_slack_ns,0.018856
+evb_band,hold_slack_ns,0.012498
 evb_band,max_delays_ns,12.5
 evb_band,period_ns,12.5
-evb_band,power_mw,23.949
-evb_band,setup_slack_ns,0.036006
+evb_band,power_mw,23.6548
+evb_band,setup_slack_ns,0.151857
 evb_band,synth_cells,27507
 evb_band,timed_endpoints,19638
-evb_band,wire_length_um,1.42152e+06
+evb_band,wire_length_um,1.35499e+06
 evb_top,bench_cycles_per_event,10
 evb_top,bench_latency_cycles,17
-evb_top,cell_area_um2,112996
+evb_top,cell_area_um2,119074
 evb_top,core_area_um2,4.51284e+06
 evb_top,die_area_um2,4.57104e+06
 evb_top,excepted_endpoints,202
 evb_top,exceptions,11
-evb_top,hold_slack_ns,-0.240351
+evb_top,hold_slack_ns,0.022442
 evb_top,max_delays_ns,45
 evb_top,period_ns,12.5
-evb_top,power_mw,131.041
-evb_top,setup_slack_ns,0.537255
+evb_top,power_mw,129.898
+evb_top,setup_slack_ns,0.383172
 evb_top,synth_cells,8563
 evb_top,timed_endpoints,13179
-evb_top,wire_length_um,713588
+evb_top,wire_length_um,743411

@@ -162,3 +162,47 @@ arrivals (clock tree record). Global routing had no overflow, with +0.433 ns of 
 +0.045 ns of hold in the flow; detailed routing ended with 0 violations and, this time,
 0 antenna violations after its antenna rounds. The whole run from the tree to GDS took
 28 minutes on 4 threads.
+
+Runs 12 to 15
+
+These runs carry three changes and were built on the band views of band route run 4.
+
+* The SRAM ``addr0`` and ``wmask0`` pins get clkinv_16 drivers. Run 12 fed each from a
+  bufinv_16 and read 0.039 to 0.041 ns at the pins on placement estimates, although the
+  cell tables promised 0.031 to 0.033 ns. The difference is the macro's Liberty, which
+  reads slew between 10% and 90% where the cells read 20% to 80%, so OpenSTA reports the
+  pin's slew a third higher. From run 14 each driver is fed by a second clkinv_16 and a
+  buf_12 (0.036 to 0.038 ns at the pins on the floorplan).
+* A stage after the tree repairs hold with the shift SDC and then setup with the
+  functional one (shift_hold.tcl). Run 15 on placement:
+
+  ::
+
+    shift, before   worst slack min -0.229
+    [INFO RSZ-0046] Found 109 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 93 hold buffers.
+    shift, after    worst slack min 0.100
+    functional, after the setup pass   worst slack max 0.350
+
+* The band views carry derated checks (band views record), so the top repairs the ring
+  reset's removal against 2.64 ns instead of 2.40 ns at ss.
+
+Run 14 was judged by sign-off's timing checks alone. Hold passed in both modes, and two
+pins were over the slew limit: u_sram/u_sram1/din0[13] at 1.737 ns, a 670 um net on which
+the antenna rounds of detailed routing had put 110 diodes, and u_band0/test_mode at
+1.541 ns. Run 15 therefore got the repair stage after detailed routing that the band
+uses (flow/common/eco.tcl, make target top-eco):
+
+::
+
+  global route    no overflow after 28 extra iterations, setup +0.320 ns, hold +0.068 ns
+  detailed route  0 violations, 1 antenna violation left after five rounds
+  repair          [INFO RSZ-0034] Found 3 slew violations.  Inserted 1 buffers in 1 nets.
+                  [INFO RSZ-0046] Found 7 endpoints with hold violations.  Inserted 7.
+                  21 nets routed again, 0 violations, 0 antenna violations
+
+Sign-off run 5 of that database passed every check except the slew at u_band0/test_mode
+(1.545 ns). Repair skips nets that case analysis holds constant, so the repair stage now
+lifts the case on the ports that a level names (test_mode at the top) while it runs. On
+the same routed database it found 4 slew violations, inserted 2 buffers and routed 23
+nets again with no violation.

@@ -141,3 +141,36 @@ The antenna violation of run 10 did not come back, and the removal miss of run 1
 gone. The new hold miss at u_band3/ring_reset is 24 ps against the hold time in the band
 view; the flow had it at +0.045 ns on global routes. Both hold misses would need a
 repair on the routed top, which this pass did not reach; they stand in the pending list.
+
+Runs 5 and 6 (top route run 15, band sign-off run 7)
+
+Run 5 judged route run 15 after its repair on the routed database. Every check passed
+except one slew (``signoff run signoff/evb_top.toml --record``, 9 minutes):
+
+::
+
+  FAIL  electrical   slew/func/ss_100C_1v60: 1 pins over; worst u_band0/test_mode
+                     1.545 ns (at most 1.5)
+  FAIL  slack, levels  only because their pending rows no longer match a miss
+
+The repair stage now lifts the case analysis on test_mode while it runs (top route
+record), and run 6 judged the repaired database:
+
+::
+
+  SIGNOFF PASS evb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  figures: setup_slack_ns=0.383 (func, ss) hold_slack_ns=0.022 (func and shift, ff)
+           power_mw=129.9 (each band with its own run, the SRAMs at 4 mW) ir_drop_pct=0.724
+           placed_cells=13,089 cell_area_um2=119,074 die_area_um2=4,571,044
+           drc_violations=0, lvs and levels pass, mutants 29 of 30 and 20 of 20
+
+::
+
+  item                         sign-off run 4          sign-off run 6
+  setup, func, ss              +0.537 ns               +0.383 ns
+  hold, func                   -0.024 ns (ss)          +0.022 ns (ff)
+  hold, shift                  -0.240 ns (tt)          +0.022 ns (ff)
+  SRAM addr0 and wmask0 slew   0.057 to 0.060 ns,      within the macro's 0.04 ns
+                               listed as macro pins    at every corner, no list
+  levels                       open (band not passing) pass
+  die area goal                (not yet a goal)        4,571,044 um2, pass
