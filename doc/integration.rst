@@ -8,33 +8,33 @@ ports in the Whetstone-EVB interface.
 Hand-off views
 --------------
 
-``make signoff`` builds every view from the repository. The files below are written
-into ``build/`` and are not committed.
+``make handoff`` collects the views from the routed databases and sign-off runs that
+``make signoff`` leaves, into ``build/handoff/``, which is not committed. A manifest
+there lists every file with its level, corner, mode, commit and the run that made it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - made by
+     - source
    * - top GDS, with the band and SRAM layouts merged
-     - ``build/evb_top/results/sky130hd/evb_top/base/6_final.gds``
-     - ``make top-final``
+     - the top flow's final stage
+   * - top LEF abstract, and Liberty for ss, tt and ff
+     - written from the routed top, one corner a session, with derated checks
    * - band abstract (LEF, Liberty per corner, GDS)
-     - ``build/evb_band/views/``
      - ``make band-views``
-   * - netlists
-     - ``1_2_yosys.v`` and ``6_final.v`` of each level
+   * - netlists of both levels, synthesized and final
      - the flows
-   * - parasitics
-     - ``parasitics/CORNER.spef`` under each level's sign-off folder
-     - ``signoff run``
-   * - constraints
-     - ``constraints/evb_top_func.sdc``, ``constraints/evb_top_shift.sdc``
-     - committed
+   * - SPEF per corner of both levels
+     - the sign-off runs' extraction
+   * - SDCs of both levels and modes
+     - ``constraints/``
 
-Each band Liberty view is written in a session of its own with one corner loaded, so
-the fast view carries the fast clock-to-output.
+Every Liberty view is written in a session of its own with one corner loaded, so the
+fast view carries the fast clock-to-output. The model writer leaves out timing derates,
+so a second session per corner raises each setup and hold value to the check with the
+5% derates. ``make handoff-check`` times the top view in a chip-level session with the
+port budgets below and compares each port group with flat timing of the same corner.
 
 Placement at the chip level
 ---------------------------
@@ -56,10 +56,35 @@ Timing at the boundary
 
 * The port budgets are the requirements' (hits 5.0 ns, event port 5.6 ns, ring 20 ns
   on ``ring_clk``, every other port 5.0 ns), counted from the mean arrival of ``clk``
-  at the block's registers. At ss the mean arrival of the top's registers is about
-  4.4 ns after the ``clk`` pin (the top's trunk waits for the routed band's own 2.4 ns
-  of insertion delay), so the chip's clock tree should reach the ``clk`` pin about that
-  much earlier than the front-end and serializer registers.
+  at the block's registers. That arrival lies behind the ``clk`` pin by the insertion
+  delay below (top sign-off run 6, sign-off's extraction, one corner a session), so the
+  chip's clock tree should reach the ``clk`` pin that much earlier than the front-end
+  and serializer registers.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - top registers, mean
+       - top registers, range
+       - band registers
+       - SRAM ``clk0``
+     * - ss_100C_1v60
+       - 4.495 ns
+       - 4.281 to 4.765 ns
+       - 4.564 to 4.584 ns
+       - 4.426 to 4.626 ns
+     * - tt_025C_1v80
+       - 2.541 ns
+       - 2.419 to 2.701 ns
+       - 2.609 to 2.623 ns
+       - 2.519 to 2.639 ns
+     * - ff_n40C_1v95
+       - 1.691 ns
+       - 1.618 to 1.814 ns
+       - 1.765 to 1.774 ns
+       - 1.691 to 1.769 ns
+
 * ``ring_clk`` is asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are
   asynchronous and synchronized inside.
 * In scan shift ``test_mode`` selects ``clk`` in every ring clock mux, so ``ring_clk``
@@ -69,11 +94,13 @@ Timing at the boundary
   shift mode at the top therefore times those registers from that pin, and flat timing,
   which reads the band netlists, is the check that times the shift paths as built.
 * The SRAMs' ``addr0`` and ``wmask0`` pins have a 0.04 ns slew limit in their Liberty,
-  which no kit cell meets at the slow corner. Each pin has its own buf_12 against it,
-  and on the routed top the slews are 0.057 to 0.060 ns at ss (``make
-  top-clock-report`` gives every corner). Each ``dout0`` pin drives a buf_4 receiver
-  placed against it. The macros have only a typical Liberty, so every figure that involves
-  them is an estimate.
+  read between 10% and 90% of the swing. Each pin has a clkinv_16 against it, fed by a
+  second clkinv_16 and a buf_12, and on the routed top the slews are 0.035 to 0.038 ns at
+  ss, 0.023 to 0.025 ns at tt and 0.018 to 0.019 ns at ff (``make top-clock-report``).
+  Each ``dout0`` pin drives a buf_4 receiver placed against it.
+* The SRAMs have only a typical Liberty, which the SDC derates by 10% each way. Every
+  figure that involves them (their read and write paths, their clock pins' skew, the
+  power of 4 mW each that the requirements assume) is an estimate.
 
 Scan protocol
 -------------

@@ -748,3 +748,12 @@ Bus plan
      - met2
      - a port buffer in the strip
      - registered in the band
+
+The bus plan record in runs gives every hop as routed, with its longest and mean wire
+and the worst flat slack of its bits. Two points differ from the plan above. Inside
+the band the chain and presence feedthroughs also use met1 and met4 (longest 588 um
+from the input pin to the station). In the south channel the router took met1 for most
+of the configuration wire (49 to 81% by hop) instead of met3. Every hop meets its
+timing in flat analysis. The least setup slack is on the presence hops (+4.806 ns at
+ss), and the least hold slack on the configuration bus into band 3 (+0.067 ns at ff),
+the shortest hop from the top.

@@ -52,3 +52,30 @@ Bad inputs (``make own-checks-test``), each seen to fail on its named line:
 Note that flat timing now fails on the real layouts too, on hold, so the flat-negative
 case tells the two apart only by its setup figure (-12.191 ns against +0.409 ns); its
 verdict line alone would not.
+
+On the layouts of band route run 4 and top route run 15
+-------------------------------------------------------
+
+``make -k own-checks`` after band sign-off run 7 and top sign-off run 6:
+
+::
+
+  flat_timing   PASS  func ss: setup +0.010 ns (evt_ready), hold +0.302 ns; func ff: hold
+                      +0.062 ns; shift ss: hold +0.327 ns; shift ff: hold +0.062 ns
+  scan_shift    PASS  12 of 12 chains traced and shifted (2,306 and 2,305 flip-flops a band
+                      chain, 428 and 427 at the top)
+  four_state    PASS  no unknown control output after reset, 45 records out
+  targets       FAIL  41 items pass; clock ss u_band0 to u_band3: port register mean
+                      +0.405 to +0.426 ns from the top's mean (limit 0.300)
+
+Flat timing now passes at every boundary. The removal miss into band 3's held ring
+registers (-0.274 ns in the earlier run) is gone, since the band views carry the derated
+checks and the top repaired against them (top to bands: hold +0.403 ns at ss), and the
+shift paths into the core synchronizers got their hold buffers in the shift stage.
+
+The targets miss is new. The top's trunk balances each band clock pin to the insertion
+delay that the band view gives, and the band's port registers, on which the check sits,
+came out 0.32 ns later than that on the band of route run 4 (2.567 ns from the clk pin
+against 2.243 ns at ss). At ff the offset is +0.146 to +0.155 ns and passes. Aiming the
+trunk at the port registers' insertion needs the top built again from the tree, which
+this pass did not reach.

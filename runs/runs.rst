@@ -219,3 +219,83 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 112,996, 74.1% of the core with macros
      - top_signoff
+   * - band
+     - route run 4, global route (placer density capped at 0.60)
+     - global route
+     - +0.306 (flow)
+     - 0
+     - +0.046 (flow)
+     - 0
+     - 
+     - 53.5% of the core
+     - band_route
+   * - band
+     - route run 4, detailed route and repair on the routed database
+     - GDS
+     - +0.423 (flow, after repair)
+     - 0
+     - +0.035 (flow)
+     - 0
+     - 0
+     - 
+     - band_route
+   * - band
+     - sign-off runs 4 to 6 (repair stage corrected between them)
+     - sign-off
+     - -0.582, -0.278, +0.073
+     - 
+     - +0.010, +0.013, +0.012
+     - 0
+     - 0
+     - 
+     - band_signoff
+   * - band
+     - sign-off run 7 (recorded), SIGNOFF PASS
+     - sign-off
+     - +0.152
+     - 0
+     - +0.012 (shift, ff)
+     - 0
+     - 0
+     - 261,228, 53.6%
+     - band_signoff
+   * - top
+     - route runs 12 to 14 (SRAM driver chain, shift hold stage, derated band views)
+     - GDS
+     - +0.752 (flow, at global route, run 13)
+     - 0
+     - +0.079 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - top
+     - route run 15, with the repair on the routed database
+     - GDS
+     - +0.320 (flow, at global route)
+     - 0
+     - +0.068 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - top
+     - sign-off run 5 (route run 15)
+     - sign-off
+     - +0.386
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 119,060
+     - top_signoff
+   * - top
+     - sign-off run 6 (recorded), SIGNOFF PASS
+     - sign-off
+     - +0.383
+     - 0
+     - +0.022 (ff, both modes)
+     - 0
+     - 0
+     - 119,074, 74.2% of the core with macros
+     - top_signoff

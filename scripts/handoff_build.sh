@@ -189,7 +189,12 @@ for corner in $corners; do
     fail "views $corner: $lib holds no cell evb_top"
     stop
   fi
-  echo "PASS views $corner: $(grep -h '^handoff_view_checks: [0-9]' "$out/logs/checks_$corner.log")"
+  raised=$(grep -h '^view_checks: [0-9]' "$out/logs/checks_$corner.log")
+  if [ -z "$raised" ]; then
+    fail "views $corner: the derated checks were not applied ($out/logs/checks_$corner.log)"
+    stop
+  fi
+  echo "PASS views $corner: $raised"
 done
 if ! grep -q '^MACRO evb_top' "$out/evb_top/evb_top.lef"; then
   fail "views: $out/evb_top/evb_top.lef holds no macro evb_top"

@@ -13,48 +13,59 @@ the record path, the event buffer and the top of the configuration ring.
 
 ![Routed top: the four routed bands in the west, the 2 x 2 SRAM array with its strip in the east, the met4 and met5 grid over all](runs/pictures/evb_top.png)
 
-**The design is not signed off.** Both levels are routed to GDS and judged by `signoff`.
-The band (SIGNOFF OPEN) misses only its electrical limits on 14 pins. The top misses hold
-on three endpoints, and flat timing finds one more removal miss. Every miss stands in
-`signoff/pending` and below.
+**Both levels are signed off by `signoff`: band sign-off run 7 and top sign-off run 6
+end in SIGNOFF PASS.** Flat timing across both levels passes in both modes at ss and ff,
+and so do the scan shift and four-state simulations. Two own checks miss: the targets
+script finds the bands' port registers 0.41 to 0.43 ns after the top's mean clock
+arrival at ss (limit 0.3 ns), and the top views disagree with flat timing by up to 0.23
+ns at the hit and ring inputs. Both stand in `signoff/pending` and below. Release 1.0, a
+`make signoff` and `make handoff` from a clean checkout, has not been run yet.
 
 ## Targets and results
 
 Figures from layouts rest on the SRAMs' typical-only Liberty, so those that involve the
-SRAMs are estimates.
+SRAMs are estimates. The band figures come from band sign-off run 7 at commit afdb9cd,
+the top figures from top sign-off run 6 and the own checks at commit 0225207, both on
+the routed databases of band route run 4 and top route run 15.
 
-| target | requirement | measured | run | commit |
-|---|---|---|---|---|
-| throughput | one event in 10 cycles | 10.0 cycles per event | bench `workload` | b5ff0e2 |
-| latency, every band | at most 20 cycles | 17 cycles in each band | bench `latency`, targets script | b5ff0e2 |
-| band setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.036 ns | band sign-off run 2 | fdd403d |
-| band hold, every mode and corner | slack >= 0 | +0.019 ns (shift, ff) | band sign-off run 2 | fdd403d |
-| band electrical limits | none over | **11 slew and 3 capacitance pins over** at ss | band sign-off run 2 | fdd403d |
-| band utilization | 54% | 54.0% | band sign-off run 2 | fdd403d |
-| band DRC, LVS, antennas | clean | clean | band sign-off run 2 | fdd403d |
-| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.537 ns | top sign-off run 4 | 19ba274 |
-| top hold, func, every corner | slack >= 0 | **-0.024 ns** at ss, one endpoint (u_band3/ring_reset) | top sign-off run 4 | 19ba274 |
-| top hold, shift, every corner | slack >= 0 | **-0.240 ns** at tt, 2 endpoints (45 at ff) into the ring synchronizers | top sign-off run 4 | 19ba274 |
-| top DRC, LVS, antennas, electrical, clocks | clean | clean (LVS with the band as a black box passed in its own run) | top sign-off run 4 | 19ba274 |
-| clock balance across the levels | band port registers within 0.3 ns of the top's mean, SRAM pins within 0.5 ns | band port registers +0.12 ns (ss) and +0.04 ns (ff), SRAM clk0 +0.08 to +0.35 ns | targets script | 19ba274 |
-| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | **0.057 to 0.060 ns** at ss, 0.026 to 0.027 ns at ff | top clock report | 19ba274 |
-| band channels | at most 20 um | 19.32 um | targets script | 19ba274 |
-| die outline | 4:1 | 4,276.16 x 1,068.96 um, 4.00:1 | top sign-off run 3 | 8a4455c |
-| layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands | targets script | 19ba274 |
-| static IR drop | 3% over both levels | band 0.014% + top 0.732% = 0.746% | targets script | 19ba274 |
-| flat timing | slack >= 0 across both levels | setup +0.409 ns (func, ss); **hold -0.274 ns** (func, ss: u_ring_top/ring_clear_stage2 into u_band3 ring_held RESET_B, removal) and **-0.220 ns** (shift, ss) | flat timing script | 19ba274 |
-| scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift, 2,370 bits | scan shift script | 19ba274 |
-| band cells | about 17,000 | **27,507** synthesized, 31,765 placed (K = 3) | band sign-off run 2 | fdd403d |
-| top cells | about 15,000 | 8,563 synthesized, 12,493 placed; 115,226 over both levels | top sign-off | 19ba274 |
-| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | sign-off runs | b5ff0e2 |
-| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | sign-off runs | b5ff0e2 |
+| target | requirement | measured | run |
+|---|---|---|---|
+| throughput | one event in 10 cycles | 10.0 cycles per event | bench `workload`, both sign-off runs |
+| latency, every band | at most 20 cycles | 17 cycles in each band | bench `latency`, targets script |
+| band setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.152 ns | band sign-off run 7 |
+| band hold, every mode and corner | slack >= 0 | +0.012 ns (shift, ff) | band sign-off run 7 |
+| band electrical limits | none over | none over | band sign-off run 7 |
+| band utilization | 54% | 53.6% | band sign-off run 7 |
+| band DRC, LVS, antennas | clean | clean | band sign-off run 7 |
+| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.383 ns | top sign-off run 6 |
+| top hold, both modes, every corner | slack >= 0 | +0.022 ns (ff) | top sign-off run 6 |
+| top DRC, LVS, antennas, electrical, clocks, levels | clean | clean | top sign-off run 6 |
+| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.038 ns at ss, 0.018 to 0.019 ns at ff | top sign-off run 6, top clock report |
+| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.010 ns (evt_ready, ss), hold +0.302 ns (ss) and +0.062 ns (ff); shift: hold +0.327 ns (ss) and +0.062 ns (ff) | flat timing script |
+| clock balance across the levels | band port registers within 0.3 ns of the top's mean | **+0.405 to +0.426 ns** at ss, +0.146 to +0.155 ns at ff; SRAM clk0 -0.069 to +0.131 ns | targets script |
+| band channels | at most 20 um | 19.32 um | targets script |
+| die outline | 4:1, at most 4,571,044 um2 | 4,276.16 x 1,068.96 um, 4.00:1, 4,571,044 um2 | top sign-off run 6 (goal) |
+| layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands | targets script |
+| static IR drop | 3% over both levels | band 0.010% + top 0.724% = 0.734% | targets script |
+| scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift (2,306 and 2,305 flip-flops a band chain, 427 and 428 at the top) | scan shift script |
+| four-state reset | no control output unknown after reset | no unknown control output; 45 records left the event port | four-state script |
+| band cells | about 17,000 (an estimate) | 27,507 synthesized, 31,436 placed (K = 3) | band sign-off run 7 |
+| top cells | about 15,000 (an estimate) | 8,563 synthesized, 13,089 placed | top sign-off run 6 |
+| cells placed over the five placements | about 83,000 (an estimate) | 138,833 (4 x 31,436 + 13,089) | both sign-off runs |
+| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | both sign-off runs |
+| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | both sign-off runs |
+
+The cell counts of the requirements were first estimates. At `CANDIDATES` = 3, the
+smallest accepted value, the band synthesizes to 27,507 cells, because its sorter and
+window check hold 15,539 cells of 18-bit modular compares and the muxes they drive; the
+specification's size section gives the count by unit. The design is neither padded nor
+cut to meet the estimate.
 
 ## Status
 
 RTL freeze is declared at the RTL of commit 09c5f18, which no later commit changed. The
 outlines that it fixes are derived in the specification's floorplan section (band
-522.56 x 990.08 um at 54%, die 4,276.16 x 1,068.96 um, 4.571 mm2). From here on an RTL
-change needs a reason from a report, a review or a failing test, and CI runs coverage.
+522.56 x 990.08 um at 54%, die 4,276.16 x 1,068.96 um, 4.571 mm2).
 
 Closed:
 
@@ -62,31 +73,33 @@ Closed:
   table with rows R1 to R9 and S1 to S6, each with its covering run;
 - reference model, vectors and directed model tests; RTL of both levels, CANDIDATES = 3;
 - self-checking top testbench, 12 runs, all passing, with coverage and mutant bars met;
-- the band routed to GDS and signed off in every check but electrical, and its views
-  written one corner a session;
-- the top placed on the routed band views, its clock trunk balanced to the band's
-  insertion delay, routed to GDS with DRC clean, power and IR judged;
-- the project's own checks run on the final layouts: scan shift through all 12 chains,
-  the four-state simulation, the targets script and flat timing.
+- the band routed with its placement density capped, repaired on the routed database
+  and signed off (SIGNOFF PASS), its views written one corner a session with derated
+  checks;
+- the top on the routed band views: SRAM pin drivers that meet the macro's slew limit,
+  hold repaired in the shift mode after the tree, the same repair on the routed
+  database, signed off (SIGNOFF PASS, levels included);
+- the project's own checks on the final layouts: flat timing in both modes at ss and ff, scan shift through all 12 chains and the four-state simulation pass, and each own check fails on its bad input;
+- hand-off scripts: `make handoff`, the top views' check against flat timing and the bus
+  plan measured on the layout.
 
-Open (each in `signoff/pending`):
+Open:
 
-- band electrical limits: 11 slew and 3 capacitance pins over at ss in the crowded corner
-  under the east hit pins; three attempts missed, the last a repair on the routed database
-  that the detailed router refused (DRT-1010);
-- top hold: one functional endpoint by 24 ps (u_band3/ring_reset) and the shift-mode
-  paths from the ring registers into the core synchronizers by 0.22 to 0.24 ns. The ring
-  clock tap brought shift hold from -4.62 ns to -0.22 ns, but the routed ring path is
-  still about 0.4 ns early, for a reason not yet found;
-- flat timing: the same two hold misses, and a removal miss of 0.274 ns at ss from the
-  top's ring reset synchronizer into band 3's held ring registers, which the band view
-  does not show;
-- the band synthesizes to 27,507 cells against about 17,000 in the requirements, and no
-  value of CANDIDATES comes near; the locked limits state twice the requirements' band
-  and top counts;
-- the top's levels check stays open until the band passes;
-- SRAM address and mask slews of 0.057 to 0.060 ns at ss against the macro's 0.04 ns,
-  which no kit cell meets; the pins are listed as macro pins held to the SDC's limit.
+- clock balance across the levels (targets script): at ss the bands' port registers have
+  their mean arrival 0.405 to 0.426 ns after the top's mean, against 0.3 ns. The top's
+  trunk aims the band clock pins at the insertion delay that the band view gives, and on
+  the band of route run 4 the port registers sit 0.32 ns later than that.
+  Flat timing passes at every boundary. The fix is to aim the trunk at the port
+  registers' insertion, which needs the top built again from the tree;
+- the top views' check (`make handoff-check`) fails its 20 ps tolerance at the hit and
+  ring inputs: hold at the hit inputs is 0.162 ns more optimistic in the view than in
+  flat timing at ss, and setup at the ring inputs 0.233 ns. The band views are scalar
+  and written with ideal slews at the band pins, where the top's tree and port buffers
+  deliver 0.2 to 0.3 ns at ss;
+- release 1.0: one `make signoff` and `make handoff` from a clean checkout, the budgets
+  and bus plan of the specification from that run, and `signoff run --release` on both
+  levels, have not been run; the figures above come from the stage-by-stage runs of
+  this checkout.
 
 ## Use
 
@@ -96,12 +109,14 @@ KLayout, Magic and Netgen, and the sky130A kit with its SRAM macros in `$PDK_ROO
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command: model tests, bench, coverage and mutants, both levels through placement, early sign-off and floorplan checks |
+| `make test` | the CI test command: model tests, bench, coverage and mutants of both levels, both levels through placement, early sign-off and floorplan checks |
 | `make band-place`, `make top-place` | each level through placement |
-| `make band-final`, `make band-views`, `make top-final` | routing, GDS and the band's views for the top |
+| `make band-final`, `make band-views`, `make top-final` | routing, the repair on the routed database, GDS and the band's views for the top |
 | `make signoff` | every level to GDS, then `signoff` on each level and the own checks |
 | `make own-checks` | flat timing, scan shift, four-state simulation and the remaining targets |
 | `make own-checks-test` | each own check on its bad input |
+| `make handoff`, `make handoff-check`, `make handoff-check-test` | the hand-off views, the top views against flat timing, and that check on a bad view |
+| `make bus-plan` | the bus plan measured on the routed layout, with the flat slack of each hop |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
 | `make pictures` | redraws the layout pictures in `runs/pictures` |
 
