@@ -108,3 +108,49 @@ The setup margin of 0.3 ns in the repair after the tree paid for the slot clock 
 and the clock mux at the root ended the shift misses. The pending rows that these
 results answer were removed. The electrical misses are described in the band routing
 record; their row stays.
+
+Band route run 4 (capped placement density, repair on the routed database)
+
+Four sign-off runs judged the band of route run 4 as its repair stage was corrected.
+Each row names what the repair did and what sign-off then found:
+
+::
+
+  run  repair on the routed band                        sign-off
+  4    slew and cap with 20% margins                    setup -0.582 ns (clkbuf_1 put on the
+                                                        slot gates' enable net); port skew
+                                                        0.342 ns (window check flags)
+  5    small buffers left out, late gates advanced      setup -0.278 ns (clkbuf_2 on the same
+                                                        net); port skew passes
+  6    nets near failing setup kept out of the margins  setup +0.073 ns; that net at 91 fF
+                                                        (at most 86.07) and 1.534 ns
+  7    buffers under x4 left out, setup repaired with   SIGNOFF PASS
+       0.3 ns in hand
+
+Run 7 (``signoff run signoff/evb_band.toml --record``, 8 minutes):
+
+::
+
+  SIGNOFF PASS evb_band: 27 passed; not applicable: frozen, macros, rebuilt, levels,
+               goals, faults, record
+  figures: setup_slack_ns=0.152 (func, ss) hold_slack_ns=0.012 (shift, ff)
+           utilisation_pct=53.63 cell_area_um2=261,228 placed_cells=31,436
+           wire_length_um=1,354,992 power_mw=23.65 ir_drop_pct=0.010 drc_violations=0
+           mutants 26 of 30 and 18 of 20, lines and branches 100%
+
+::
+
+  item                      sign-off run 2      sign-off run 7
+  setup, func, ss           +0.036 ns           +0.152 ns
+  hold, worst               +0.019 ns           +0.012 ns (shift, ff)
+  slew / capacitance        11 / 3 pins over    none
+  wire length               1,421,520 um        1,354,992 um
+  utilization               53.97%              53.63%
+
+The band's worst setup path is still the presence input into the slot clock gates'
+enable, against the neighbour's budget of 6.2 ns outside the band. Flat timing of the
+same path reads more than 4 ns of slack, because a neighbouring band launches the word
+from a register one channel away. We keep the enable unregistered: registering it
+would add a cycle to the window controller, which every band must run in step, and the
+report gives no reason for an RTL change. The repair stage in this form is
+flow/common/eco.tcl, which the top now runs too.

@@ -93,9 +93,10 @@ $(BAND_RESULTS)/5_3_fillcell.odb: $(BAND_RESULTS)/5_1_grt.odb
 # ELECTRICAL REPAIR ON THE ROUTED BAND
 # The routed band is extracted in one session and repaired in another (eco.tcl), which
 # writes 5_route.odb for the final stage. Only nets whose pins changed or moved are
-# routed again.
-BAND_ECO_INPUTS := flow/evb_band/eco.tcl flow/evb_band/after_place.mk $(BAND_SETTINGS)
-BAND_ECO = $(BAND_ORFS) run RUN_SCRIPT=$(abspath flow/evb_band/eco.tcl)
+# routed again. Clock gates whose registers lie more than 0.2 ns after the mean arrival
+# on the extracted wires take their clock one delay buffer earlier, as in the tree stage.
+BAND_ECO_INPUTS := flow/common/eco.tcl flow/evb_band/after_place.mk $(BAND_SETTINGS)
+BAND_ECO = $(BAND_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) EVB_ECO_LATE_GATE_LIMIT=0.2
 
 $(BAND_STAMPS)/eco.sha: $(BAND_RESULTS)/5_3_fillcell.odb band-stamps
 	$(call band_stamp,$@,$(BAND_RESULTS)/5_3_fillcell.odb $(BAND_ECO_INPUTS))
