@@ -664,7 +664,7 @@ count from the mean clock arrival at the registers.
 Flat timing of the routed levels (both netlists, each level's extracted parasitics, one
 corner a session) shows how the budgets are met at the boundaries. Slack is in ns, setup
 at ss and hold at ff in the functional mode, from the flat timing script on top route
-run 11 and the rebuilt band.
+run 15 and band route run 4 (top sign-off run 6, band sign-off run 7).
 
 .. list-table::
    :header-rows: 1
@@ -673,26 +673,26 @@ run 11 and the rebuilt band.
      - setup, ss
      - hold, ff
    * - top inputs (hits, evt_ready, controls)
-     - +0.409
-     - +0.350
+     - +0.010 (evt_ready)
+     - +0.343
    * - chain, band to band
-     - +6.891
-     - +0.477
+     - +7.401
+     - +0.500
    * - presence, band to band
-     - +4.297
-     - +0.294
+     - +4.806
+     - +0.282
    * - adjacency, band to band
-     - +7.356
+     - +7.224
      - +0.590
    * - bands to top
-     - +7.064
-     - +0.236
+     - +6.668
+     - +0.328
    * - top to bands
-     - +6.059
-     - -0.078 (removal at a ring reset pin, -0.274 at ss)
+     - +7.701
+     - +0.067
    * - event and scan outputs
-     - +4.112
-     - +0.229
+     - +4.698
+     - +0.140
 
 Bus plan
 --------

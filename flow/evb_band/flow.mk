@@ -145,7 +145,8 @@ BAND_VIEW_ENV = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp \
   EVB_VIEW_SDC=$(abspath $(BAND_SDC)) EVB_VIEW_OUT=$(BAND_VIEWS) \
   EVB_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-$(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds flow/evb_band/views.tcl flow/evb_band/view_checks.tcl $(BAND_SDC)
+$(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds flow/evb_band/views.tcl flow/evb_band/view_checks.tcl \
+  flow/common/view_checks.tcl flow/common/lef_antenna.tcl $(BAND_SDC)
 	mkdir -p $(BAND_VIEWS)
 	for corner in $(BAND_VIEW_CORNERS); do \
 	  $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 6 flow/evb_band/views.tcl \
