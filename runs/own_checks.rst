@@ -79,3 +79,25 @@ came out 0.32 ns later than that on the band of route run 4 (2.567 ns from the c
 against 2.243 ns at ss). At ff the offset is +0.146 to +0.155 ns and passes. Aiming the
 trunk at the port registers' insertion needs the top built again from the tree, which
 this pass did not reach.
+
+Each own check was run on its bad input again on these layouts (``make -k
+own-checks-test``), and each failed on the expected line:
+
+::
+
+  PASS flat-missing: FAIL inputs: tests/cases/own_checks/no_band/layout/final.v is missing
+  PASS flat-unannotated: FAIL func ss_100C_1v60 annotation: 4 loaded nets without parasitics
+  PASS flat-negative: FAIL func ss_100C_1v60 overall: WNS -12.590 ns
+  PASS scan-stuck: FAIL shift chain 2: 2306 flip-flops, 1136 of 2370 bits wrong
+  PASS four-state: FAIL ring_dout: unknown in 264 of 2000 cycles
+  PASS latency: FAIL latency band 0: 21 cycles, limit 20
+  PASS ir: FAIL ir drop: band 1.4% + top 1.7% = 3.1%, limit 3.0%
+
+The top views' check (``make handoff-check``) fails on the good views too, at the hit
+and ring inputs (pending list), and ``make handoff-check-test`` shows it failing on a
+view written with all three corners loaded:
+
+::
+
+  PASS three-corners: FAIL ff_n40C_1v95 event outputs: setup view 1.600 flat 5.892 (-4.292),
+       hold view 3.329 flat 0.140 (+3.189) ns

@@ -178,3 +178,18 @@ capture side. Those 0.42 ns, less the 0.17 ns of common path credit, are the "0.
 that the run 11 record left unexplained. The tap puts the ring registers where it aims,
 so it stays, and the crossing paths get hold repair in the shift mode instead
 (shift_hold.tcl, after the tree).
+
+Routed top of run 15, make top-clock-report (sign-off run 6's extraction, one corner a
+session, band registers as pin arrival plus the band view's insertion delay):
+
+::
+
+  corner  top registers (mean, range)   SRAM clk0        band registers   SRAM addr0/wmask0 slew
+  ss      4.495 ns, 4.281 to 4.765      4.426 to 4.626   4.564 to 4.584   0.035 to 0.038 ns
+  tt      2.541 ns, 2.419 to 2.701      2.519 to 2.639   2.609 to 2.623   0.023 to 0.025 ns
+  ff      1.691 ns, 1.618 to 1.814      1.691 to 1.769   1.765 to 1.774   0.018 to 0.019 ns
+
+Against the view's insertion the bands sit 0.07 to 0.09 ns after the top's mean at ss.
+Their port registers, which the targets script holds to 0.3 ns, sit another 0.32 ns
+later inside the band (own checks record), so the trunk should aim at their insertion
+rather than the view's.
