@@ -24,36 +24,37 @@ ns at the hit and ring inputs. Both stand in `signoff/pending` and below. Releas
 ## Targets and results
 
 Figures from layouts rest on the SRAMs' typical-only Liberty, so those that involve the
-SRAMs are estimates. The band figures come from band sign-off run 7 at commit afdb9cd,
-the top figures from top sign-off run 6 and the own checks at commit 0225207, both on
-the routed databases of band route run 4 and top route run 15.
+SRAMs are estimates. The band figures come from band sign-off run 7 and the top figures
+from top sign-off run 6 and the own checks, on the routed databases of band route run 4
+and top route run 15. The scripts of commit 60d3e68 rebuild both databases (the band's
+bit for bit, checked by a second run of its repair stage).
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| throughput | one event in 10 cycles | 10.0 cycles per event | bench `workload`, both sign-off runs | afdb9cd, 0225207 |
-| latency, every band | at most 20 cycles | 17 cycles in each band | bench `latency`, targets script | afdb9cd, 0225207 |
-| band setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.152 ns | band sign-off run 7 | afdb9cd |
-| band hold, every mode and corner | slack >= 0 | +0.012 ns (shift, ff) | band sign-off run 7 | afdb9cd |
-| band electrical limits | none over | none over | band sign-off run 7 | afdb9cd |
-| band utilization | 54% | 53.6% | band sign-off run 7 | afdb9cd |
-| band DRC, LVS, antennas | clean | clean | band sign-off run 7 | afdb9cd |
-| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.383 ns | top sign-off run 6 | 0225207 |
-| top hold, both modes, every corner | slack >= 0 | +0.022 ns (ff) | top sign-off run 6 | 0225207 |
-| top DRC, LVS, antennas, electrical, clocks, levels | clean | clean | top sign-off run 6 | 0225207 |
-| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.038 ns at ss, 0.018 to 0.019 ns at ff | top sign-off run 6, top clock report | 0225207 |
-| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.010 ns (evt_ready, ss), hold +0.302 ns (ss) and +0.062 ns (ff); shift: hold +0.327 ns (ss) and +0.062 ns (ff) | flat timing script | 0225207 |
-| clock balance across the levels | band port registers within 0.3 ns of the top's mean | **+0.405 to +0.426 ns** at ss, +0.146 to +0.155 ns at ff; SRAM clk0 -0.069 to +0.131 ns | targets script | 0225207 |
-| band channels | at most 20 um | 19.32 um | targets script | 0225207 |
-| die outline | 4:1, at most 4,571,044 um2 | 4,276.16 x 1,068.96 um, 4.00:1, 4,571,044 um2 | top sign-off run 6 (goal) | 0225207 |
-| layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands | targets script | 0225207 |
-| static IR drop | 3% over both levels | band 0.010% + top 0.724% = 0.734% | targets script | 0225207 |
-| scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift (2,306 and 2,305 flip-flops a band chain, 427 and 428 at the top) | scan shift script | 0225207 |
-| four-state reset | no control output unknown after reset | no unknown control output; 45 records left the event port | four-state script | 0225207 |
-| band cells | about 17,000 (an estimate) | 27,507 synthesized, 31,436 placed (K = 3) | band sign-off run 7 | afdb9cd |
-| top cells | about 15,000 (an estimate) | 8,563 synthesized, 13,089 placed | top sign-off run 6 | 0225207 |
-| cells placed over the five placements | about 83,000 (an estimate) | 138,833 (4 x 31,436 + 13,089) | both sign-off runs | afdb9cd, 0225207 |
-| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | both sign-off runs | afdb9cd, 0225207 |
-| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | both sign-off runs | afdb9cd, 0225207 |
+| throughput | one event in 10 cycles | 10.0 cycles per event | bench `workload`, both sign-off runs | 60d3e68 |
+| latency, every band | at most 20 cycles | 17 cycles in each band | bench `latency`, targets script | 60d3e68 |
+| band setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.152 ns | band sign-off run 7 | 60d3e68 |
+| band hold, every mode and corner | slack >= 0 | +0.012 ns (shift, ff) | band sign-off run 7 | 60d3e68 |
+| band electrical limits | none over | none over | band sign-off run 7 | 60d3e68 |
+| band utilization | 54% | 53.6% | band sign-off run 7 | 60d3e68 |
+| band DRC, LVS, antennas | clean | clean | band sign-off run 7 | 60d3e68 |
+| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.383 ns | top sign-off run 6 | 60d3e68 |
+| top hold, both modes, every corner | slack >= 0 | +0.022 ns (ff) | top sign-off run 6 | 60d3e68 |
+| top DRC, LVS, antennas, electrical, clocks, levels | clean | clean | top sign-off run 6 | 60d3e68 |
+| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.038 ns at ss, 0.018 to 0.019 ns at ff | top sign-off run 6, top clock report | 60d3e68 |
+| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.010 ns (evt_ready, ss), hold +0.302 ns (ss) and +0.062 ns (ff); shift: hold +0.327 ns (ss) and +0.062 ns (ff) | flat timing script | 60d3e68 |
+| clock balance across the levels | band port registers within 0.3 ns of the top's mean | **+0.405 to +0.426 ns** at ss, +0.146 to +0.155 ns at ff; SRAM clk0 -0.069 to +0.131 ns | targets script | 60d3e68 |
+| band channels | at most 20 um | 19.32 um | targets script | 60d3e68 |
+| die outline | 4:1, at most 4,571,044 um2 | 4,276.16 x 1,068.96 um, 4.00:1, 4,571,044 um2 | top sign-off run 6 (goal) | 60d3e68 |
+| layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands | targets script | 60d3e68 |
+| static IR drop | 3% over both levels | band 0.010% + top 0.724% = 0.734% | targets script | 60d3e68 |
+| scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift (2,306 and 2,305 flip-flops a band chain, 427 and 428 at the top) | scan shift script | 60d3e68 |
+| four-state reset | no control output unknown after reset | no unknown control output; 45 records left the event port | four-state script | 60d3e68 |
+| band cells | about 17,000 (an estimate) | 27,507 synthesized, 31,436 placed (K = 3) | band sign-off run 7 | 60d3e68 |
+| top cells | about 15,000 (an estimate) | 8,563 synthesized, 13,089 placed | top sign-off run 6 | 60d3e68 |
+| cells placed over the five placements | about 83,000 (an estimate) | 138,833 (4 x 31,436 + 13,089) | both sign-off runs | 60d3e68 |
+| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | both sign-off runs | 60d3e68 |
+| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | both sign-off runs | 60d3e68 |
 
 The cell counts of the requirements were first estimates. At `CANDIDATES` = 3, the
 smallest accepted value, the band synthesizes to 27,507 cells, because its sorter and
