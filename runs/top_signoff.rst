@@ -174,3 +174,16 @@ record), and run 6 judged the repaired database:
                                listed as macro pins    at every corner, no list
   levels                       open (band not passing) pass
   die area goal                (not yet a goal)        4,571,044 um2, pass
+
+Release bars on the same databases
+
+``signoff run signoff/NAME.toml --release`` on both levels, each with an --out folder of
+its own, after the recorded runs and on the same databases (not the clean-checkout run
+that release 1.0 needs):
+
+::
+
+  SIGNOFF PASS evb_band: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+  SIGNOFF PASS evb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both record checks passed (17 of 17 figures within 2% of runs/signoff.csv).

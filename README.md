@@ -14,12 +14,13 @@ the record path, the event buffer and the top of the configuration ring.
 ![Routed top: the four routed bands in the west, the 2 x 2 SRAM array with its strip in the east, the met4 and met5 grid over all](runs/pictures/evb_top.png)
 
 **Both levels are signed off by `signoff`: band sign-off run 7 and top sign-off run 6
-end in SIGNOFF PASS.** Flat timing across both levels passes in both modes at ss and ff,
-and so do the scan shift and four-state simulations. Two own checks miss: the targets
-script finds the bands' port registers 0.41 to 0.43 ns after the top's mean clock
-arrival at ss (limit 0.3 ns), and the top views disagree with flat timing by up to 0.23
-ns at the hit and ring inputs. Both stand in `signoff/pending` and below. Release 1.0, a
-`make signoff` and `make handoff` from a clean checkout, has not been run yet.
+end in SIGNOFF PASS, and both pass `signoff run --release` on the same databases.** Flat
+timing across both levels passes in both modes at ss and ff, and so do the scan shift
+and four-state simulations. Two own checks miss: the targets script finds the bands'
+port registers 0.41 to 0.43 ns after the top's mean clock arrival at ss (limit 0.3 ns),
+and the top views disagree with flat timing by up to 0.23 ns at the hit and ring inputs.
+Both stand in `signoff/pending` and below. Release 1.0, a `make signoff` and `make
+handoff` from a clean checkout, has not been run yet.
 
 ## Targets and results
 
