@@ -31,9 +31,11 @@ test:
 # the own checks, so one run lists every miss, and the target fails at the end.
 SIGNOFF_MISSES := $(BUILD)/signoff/misses.txt
 
-signoff-band: band-final band-views
+# The band's views read its sign-off extraction, so they follow its run.
+signoff-band: band-final
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/evb_band.toml --out $(BUILD)/signoff/evb_band || echo evb_band >> $(SIGNOFF_MISSES)
+	$(MAKE) band-views
 
 signoff-top: top-final
 	@mkdir -p $(BUILD)/signoff

@@ -37,36 +37,10 @@ report_worst_slack -max
 sta::redirect_string_end
 
 # ARRIVALS
-# Rising clk arrival at a pin, midway between its early and late paths, in ns
-proc arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL" || $path eq ""} {
-      return ""
-    }
-    if {![regexp { (\S+) ([v^]) \(clock} [$path tag] -> clock edge] || $clock ne "clk" || $edge ne "^"} {
-      return ""
-    }
-    lappend times [sta::time_sta_ui [$path arrival]]
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
+source flow/common/port_registers.tcl
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc clock_pins {cells} {
-  set pins {}
-  foreach cell $cells {
-    set pin [$cell find_pin CLK]
-    if {$pin ne "NULL"} {
-      lappend pins $pin
-    }
-  }
-  return $pins
 }
 
 # Top registers on clk
@@ -75,7 +49,7 @@ foreach pin [all_registers -clock_pins] {
   if {[regexp {^u_band\d/} [get_full_name $pin]]} {
     continue
   }
-  set time [arrival $pin]
+  set time [clk_arrival $pin]
   if {$time ne ""} {
     lappend top_registers $time
   }
@@ -90,7 +64,7 @@ item 1 "top registers" [format "%d on clk, mean arrival %.3f ns, spread %.3f ns"
 
 # SRAM clock pins
 foreach pin [get_pins -quiet */clk0] {
-  set time [arrival $pin]
+  set time [clk_arrival $pin]
   if {$time eq ""} {
     item 0 "[get_full_name $pin]" "no clk arrival"
     continue
@@ -106,28 +80,10 @@ foreach pin [get_pins -quiet */clk0] {
 foreach k {0 1 2 3} {
   set band u_band$k
   set entry [lindex [get_pins -quiet -of_objects [get_nets $band/clk] -filter "direction == input"] 0]
-  set pin_time [expr {$entry eq "" ? "" : [arrival $entry]}]
-  set inputs [get_pins -quiet [lmap port {hit_* result_in* presence_*_in* adjacent_*_in* config_* core_reset} {set port "$band/$port"}]]
-  set outputs [get_pins -quiet [lmap port {result_out* presence_*_out* adjacent_*_out*} {set port "$band/$port"}]]
-  set registers {}
-  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
-    set cell [$endpoint instance]
-    if {[string match "$band/*" [get_full_name $cell]]} {
-      dict set registers [get_full_name $cell] $cell
-    }
-  }
-  foreach startpoint [get_fanin -to $outputs -startpoints_only -flat] {
-    if {[$startpoint is_top_level_port]} {
-      continue
-    }
-    set cell [$startpoint instance]
-    if {[string match "$band/*" [get_full_name $cell]]} {
-      dict set registers [get_full_name $cell] $cell
-    }
-  }
+  set pin_time [expr {$entry eq "" ? "" : [clk_arrival $entry]}]
   set times {}
-  foreach pin [clock_pins [dict values $registers]] {
-    set time [arrival $pin]
+  foreach pin [port_register_clock_pins $band/] {
+    set time [clk_arrival $pin]
     if {$time ne ""} {
       lappend times $time
     }

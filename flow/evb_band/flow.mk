@@ -134,19 +134,24 @@ band-final: $(BAND_RESULTS)/6_final.gds
 # Each Liberty view is written in a session with its corner alone, because with several
 # corners loaded the fast view takes the slow clock-to-output. A second session of the
 # corner raises the setup and hold values to the derated checks, which the model writer
-# leaves out.
+# leaves out. The ss and ff views read the band's sign-off extraction, so they are written
+# after the band's sign-off run.
 BAND_VIEWS := $(BAND_WORK)/views
+BAND_SIGNOFF := $(abspath build/signoff/evb_band)
 BAND_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 BAND_VIEW_FILES := $(BAND_VIEWS)/evb_band.lef $(BAND_VIEWS)/evb_band.gds \
-  $(foreach corner,$(BAND_VIEW_CORNERS),$(BAND_VIEWS)/evb_band_$(corner).lib)
+  $(foreach corner,$(BAND_VIEW_CORNERS),$(BAND_VIEWS)/evb_band_$(corner).lib $(BAND_VIEWS)/evb_band_$(corner).insertion)
 
 BAND_VIEW_ENV = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp \
   EVB_CELL_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib EVB_VIEW_RESULTS=$(BAND_RESULTS) \
-  EVB_VIEW_SDC=$(abspath $(BAND_SDC)) EVB_VIEW_OUT=$(BAND_VIEWS) \
+  EVB_VIEW_SIGNOFF=$(BAND_SIGNOFF) EVB_VIEW_SDC=$(abspath $(BAND_SDC)) EVB_VIEW_OUT=$(BAND_VIEWS) \
+  EVB_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   EVB_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-$(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds flow/evb_band/views.tcl flow/evb_band/view_checks.tcl \
-  flow/common/view_checks.tcl flow/common/lef_antenna.tcl $(BAND_SDC)
+$(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds $(BAND_SIGNOFF)/layout/final.v \
+  $(BAND_SIGNOFF)/parasitics/ss_100C_1v60.spef $(BAND_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
+  $(addprefix flow/evb_band/,views.tcl view_load.tcl view_checks.tcl view_lef.tcl) \
+  flow/common/view_checks.tcl flow/common/lef_antenna.tcl flow/common/port_registers.tcl $(BAND_SDC)
 	mkdir -p $(BAND_VIEWS)
 	for corner in $(BAND_VIEW_CORNERS); do \
 	  $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 6 flow/evb_band/views.tcl \
@@ -154,6 +159,8 @@ $(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds flow/evb_band/views.tcl flow/e
 	  $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 6 flow/evb_band/view_checks.tcl \
 	    > $(BAND_VIEWS)/$${corner}_checks.log 2>&1 || { tail -20 $(BAND_VIEWS)/$${corner}_checks.log; exit 1; }; \
 	done
+	$(BAND_VIEW_ENV) openroad -no_init -exit flow/evb_band/view_lef.tcl > $(BAND_VIEWS)/lef.log 2>&1 \
+	  || { tail -20 $(BAND_VIEWS)/lef.log; exit 1; }
 	cp $(BAND_RESULTS)/6_final.gds $(BAND_VIEWS)/evb_band.gds
 
 band-views: $(BAND_VIEW_FILES)

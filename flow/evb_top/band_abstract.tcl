@@ -37,6 +37,8 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 file mkdir $::env(EVB_ABSTRACT_OUT)
 write_timing_model -library_name evb_band_$corner $::env(EVB_ABSTRACT_OUT)/evb_band_$corner.lib
+source $::env(EVB_ROOT)/flow/common/port_registers.tcl
+write_port_insertion $::env(EVB_ABSTRACT_OUT)/evb_band_$corner.insertion
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(EVB_ABSTRACT_OUT)/evb_band_abstract.lef
 }

@@ -1,25 +1,16 @@
-# Mean of the band's fastest and slowest clk-to-register paths, from the clock tree path
-# arcs of its Liberty. A view of a band without a tree has a minimum of zero, and its
-# timing arcs then count from the pin, so its insertion delay is taken as zero.
+# Mean clk insertion delay of the band's port registers, written beside each band view
 proc band_insertion {lib_path} {
-  set channel [open $lib_path r]
+  set path "[file rootname $lib_path].insertion"
+  if {![file readable $path]} {
+    utl::error FLW 944 "$path is missing"
+  }
+  set channel [open $path r]
   set text [read $channel]
   close $channel
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    utl::error FLW 944 "$lib_path has no pin clk"
+  if {![regexp {^port_register_insertion ([-0-9.eE]+) } $text -> insertion]} {
+    utl::error FLW 945 "$path has no port_register_insertion line"
   }
-  set end [string first {pin(} $text [expr {$start + 1}]]
-  set clock_pin [string range $text $start $end]
-  set pattern {%s;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.eE]+)"}
-  if {![regexp [format $pattern min_clock_tree_path] $clock_pin -> minimum]
-      || ![regexp [format $pattern max_clock_tree_path] $clock_pin -> maximum]} {
-    utl::error FLW 945 "$lib_path has no clock tree path arcs on clk"
-  }
-  if {$minimum == 0.0} {
-    return 0.0
-  }
-  return [expr {($minimum + $maximum) / 2.0}]
+  return $insertion
 }
 
 proc band_lib_of {corner} {

@@ -194,8 +194,8 @@ foreach x $branch_x side {west east} first {0 2} {
 global_connect
 
 # BALANCE
-# A band's registers sit its insertion delay behind its clock pin, so the pins are aimed
-# at the top registers' mean arrival less that delay, at the slow corner. Delay stages go
+# A band's port registers sit their mean insertion delay behind its clock pin, so the pins
+# are aimed at the top registers' mean arrival less that delay, at the slow corner. Delay stages go
 # ahead of the head buffer of whichever side is early, so each drives one buffer input,
 # and each is picked from a few kit cells by the arrival it gives.
 proc band_gap {insertion} {

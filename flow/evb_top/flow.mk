@@ -65,16 +65,17 @@ BAND_ABSTRACT_SOURCE ?= $(if $(wildcard $(TOP_BAND_RESULTS)/4_cts.odb),4_cts,3_p
 TOP_BAND_DB = $(TOP_BAND_RESULTS)/$(BAND_ABSTRACT_SOURCE).odb
 TOP_BAND_VIEW_DIR := $(TOP_WORK)/band_views
 TOP_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-TOP_ABSTRACT = env -i PATH="$(PATH)" HOME="$(HOME)" PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+TOP_ABSTRACT = env -i PATH="$(PATH)" HOME="$(HOME)" EVB_ROOT=$(EVB_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
   EVB_BAND_DB=$(TOP_BAND_DB) EVB_BAND_SDC=$(EVB_ROOT)/constraints/evb_band_func.sdc EVB_ABSTRACT_OUT=$(TOP_BAND_VIEW_DIR)
 TOP_GATE_AREAS = tclsh $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
 
 ifeq ($(BAND_VIEW_SOURCE),routed)
-TOP_ABSTRACT_INPUTS = $(addprefix $(TOP_BAND_ROUTED)/,evb_band.lef evb_band.gds evb_band_ss_100C_1v60.lib \
-  evb_band_tt_025C_1v80.lib evb_band_ff_n40C_1v95.lib) $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
+TOP_ABSTRACT_INPUTS = $(addprefix $(TOP_BAND_ROUTED)/,evb_band.lef evb_band.gds \
+  $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,evb_band_$(corner).lib evb_band_$(corner).insertion)) \
+  $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
 else
 TOP_ABSTRACT_INPUTS = $(TOP_BAND_DB) $(EVB_ROOT)/constraints/evb_band_func.sdc $(EVB_ROOT)/flow/evb_top/band_abstract.tcl \
-  $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
+  $(EVB_ROOT)/flow/common/port_registers.tcl $(EVB_ROOT)/flow/evb_top/gate_areas.tcl
 endif
 
 $(eval $(call top_stage_sum,band_views,TOP_ABSTRACT_INPUTS))
@@ -84,9 +85,11 @@ $(TOP_STAMPS)/band_views.done: $(TOP_STAMPS)/band_views.sum
 	mkdir -p $(TOP_BAND_VIEW_DIR)
 ifeq ($(BAND_VIEW_SOURCE),routed)
 	cp $(TOP_BAND_ROUTED)/evb_band.gds $(TOP_BAND_VIEW_DIR)/evb_band.gds
-	cp $(TOP_BAND_ROUTED)/evb_band_ss_100C_1v60.lib $(TOP_BAND_VIEW_DIR)/evb_band_slow.lib
-	cp $(TOP_BAND_ROUTED)/evb_band_tt_025C_1v80.lib $(TOP_BAND_VIEW_DIR)/evb_band_typical.lib
-	cp $(TOP_BAND_ROUTED)/evb_band_ff_n40C_1v95.lib $(TOP_BAND_VIEW_DIR)/evb_band_fast.lib
+	for view in ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast; do \
+	  for kind in lib insertion; do \
+	    cp $(TOP_BAND_ROUTED)/evb_band_$${view%:*}.$$kind $(TOP_BAND_VIEW_DIR)/evb_band_$${view#*:}.$$kind; \
+	  done; \
+	done
 	cp $(TOP_BAND_ROUTED)/evb_band.lef $(TOP_BAND_VIEW_DIR)/evb_band.lef
 else
 	$(TOP_ABSTRACT) EVB_ABSTRACT_CORNER=slow EVB_ABSTRACT_LIBS=$(TOP_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \

@@ -1,0 +1,71 @@
+set corner $::env(EVB_VIEW_CORNER)
+set results $::env(EVB_VIEW_RESULTS)
+set signoff $::env(EVB_VIEW_SIGNOFF)
+
+# ONE CORNER
+# At ss and ff the view reads the band's sign-off netlist and extraction, as flat timing
+# does. Sign-off extracts no tt corner, so the typical view keeps the flow's own.
+read_liberty $::env(EVB_CELL_LIBS)/sky130_fd_sc_hd__$corner.lib
+if {$corner in {ss_100C_1v60 ff_n40C_1v95}} {
+  read_lef $::env(EVB_TECH_LEF)
+  read_lef $::env(EVB_CELL_LEF)
+  read_verilog $signoff/layout/final.v
+  link_design evb_band
+  read_spef $signoff/parasitics/$corner.spef
+} else {
+  read_db $results/6_final.odb
+  read_spef $results/6_final.spef
+}
+
+# CONSTRAINTS
+# Driving cells are left out, because write_timing_model would count the clock port's
+# driver into every arc. scan_en stays free as in the flow, so the scan pins keep arcs.
+set ::clock_tree_built 1
+set ::env(EVB_SCAN_EN_FREE) 1
+foreach command $view_skipped {
+  rename $command view_$command
+  proc $command {args} {}
+}
+read_sdc $::env(EVB_VIEW_SDC)
+foreach command $view_skipped {
+  rename $command {}
+  rename view_$command $command
+}
+set_propagated_clock [all_clocks]
+
+# PIN SLEWS
+# The model is scalar, so each arc holds for one slew at its pin. The views take the slews
+# that the top gives at the band pins, the largest of the four bands (flat, top route run
+# 15). The hits take the median, 0.048 ns at ss, because each has a buffer beside its pin
+# and only a few reach 0.18 ns. With ideal slews the port registers' insertion came out 0.08 ns short of flat
+# timing at ss, and the setup of ring_capture 0.24 ns short.
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set column [lsearch -exact $corners $corner]
+set clock_slews {
+  clk         {{0.182 0.134} {0.120 0.084} {0.092 0.063}}
+  ring_clk    {{0.303 0.248} {0.190 0.150} {0.146 0.115}}
+}
+dict for {port slews} $clock_slews {
+  lassign [lindex $slews $column] rise fall
+  set_input_transition -rise $rise [get_ports $port]
+  set_input_transition -fall $fall [get_ports $port]
+}
+set input_slews {
+  hit_*           {0.05 0.03 0.02}
+  result_in*      {0.52 0.33 0.25}
+  presence_*_in*  {0.87 0.55 0.42}
+  adjacent_*_in*  {0.47 0.30 0.22}
+  config_*        {0.98 0.68 0.40}
+  core_reset      {0.81 0.56 0.34}
+  ring_capture    {0.65 0.43 0.26}
+  ring_reset      {0.84 0.54 0.35}
+  ring_shift      {0.67 0.45 0.28}
+  ring_si         {0.84 0.56 0.37}
+  ring_update     {0.73 0.46 0.31}
+  scan_en         {0.80 0.55 0.35}
+  scan_in*        {0.12 0.07 0.05}
+  test_mode       {1.50 1.02 0.70}
+}
+dict for {pattern slews} $input_slews {
+  set_input_transition [lindex $slews $column] [get_ports $pattern]
+}
