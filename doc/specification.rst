@@ -610,9 +610,9 @@ Clocking
 
 ``clk`` enters on the south edge between band 3 and the top. A trunk runs west along
 the south channel to the four band clock pins and east into the top. The top's tree
-to each band pin is shortened by that band's insertion delay from its pin to its
-registers, so band registers, top registers and SRAM clock pins share one mean
-arrival. The SRAM clock pins hang on the register tree, each behind a clock buffer of
+to each band pin is shortened by the mean insertion delay from that pin to the band's
+port registers, which each band view states, so the port registers, the top registers
+and the SRAM clock pins share one mean arrival at ss. The SRAM clock pins hang on the register tree, each behind a clock buffer of
 its own beside the pin. ``ring_clk`` enters on the east edge and reaches the ring
 registers of the top and, along the south channel, of every band, behind each level's
 ``evb_clock_mux``. The tree builder treats a mux input as one more register and

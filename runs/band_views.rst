@@ -34,11 +34,13 @@ These include the band's clock latency, since the model is written with propagat
 clocks and no source latency. The views of that band are in
 build/evb_band/views_first_rtl/ (same names). They are for a layout older than the RTL.
 
-Weak point: the 12 clock delay buffers that clock_skew.tcl adds through insert_buffer get
-nets whose names the SPEF writes with the module path twice, for example
-u_slots/u_slots/g_slot\[13\].u_gate.u_gate_clock_delay3177, so read_spef finds 276
-references it cannot place (STA-1650) and those nets are timed without wires in the
-views. Sign-off extracts its own parasitics, and its parasitics check passed.
+Weak point: the clock delay buffers that clock_skew.tcl adds through insert_buffer get
+names with the module path twice, for example
+u_slots/u_slots/g_slot\[13\].u_gate.u_gate_clock_delay3177, and read_spef on the database
+cannot place their nets (STA-1650, 192 references on band route run 4), so those nets are
+timed without wires. Since the views below read the sign-off netlist and extraction at
+ss and ff, this is left only in the tt view. Sign-off extracts its own parasitics, and its
+parasitics check passed.
 
 Derated checks in the view
 --------------------------
@@ -87,3 +89,63 @@ timed, so a changed view writer cannot drop the step unseen. The values rest on 
 slews at the band pins. With the top's 0.225 ns at ``ring_clk`` and 0.333 ns at
 ``ring_reset`` the removal requirement at ss is 2.652 ns, 9 ps more, which the top's
 hold margin of 50 ps covers.
+
+Views against flat timing
+-------------------------
+
+The top views' check (make handoff-check) on top route run 15 missed its 20 ps tolerance
+at the hit inputs and the ring inputs, and its last column, the top netlist timed with the
+band views, showed that the band views were the cause:
+
+::
+
+  corner  group        check   view-flat  bands-flat
+  ss      hit inputs   hold     +0.162     +0.162
+  ss      ring inputs  setup    +0.233     +0.234
+  tt      hit inputs   hold     +0.044     +0.044
+  ff      ring inputs  setup    -0.065     -0.064
+
+Two inputs of the view sessions differed from flat timing. The views read the flow's
+6_final.spef, one OpenRCX extraction for all corners, where flat timing reads sign-off's
+extraction per corner. And the model is scalar, while the views were written at ideal
+slews on every pin, where the top delivers 0.18 ns at ``clk``, 0.30 ns at ``ring_clk``
+and 0.5 to 1.5 ns at the configuration, ring and test pins at ss. The mean clock
+insertion of the port registers at ss shows both:
+
+::
+
+  view session                                     port registers
+  flow extraction, ideal slews                     2.414 ns
+  sign-off extraction, ideal slews                 2.485 ns
+  sign-off extraction, clk at 0.2 ns               2.576 ns
+  flat timing (clk pin arrival to registers)       2.567 ns
+
+The views now read the band's sign-off netlist and extraction at ss and ff (tt keeps the
+flow's, as sign-off extracts no tt corner), so make runs them after the band's sign-off,
+and each pin group gets the slew that the top gives it, the largest of the four bands, from
+flat timing of top route run 15 (flow/evb_band/view_load.tcl). The hits take the median
+(0.048 ns at ss) instead: each has a buffer beside its pin, and with the largest, 0.18 ns,
+their hold came out 61 ps optimistic. The abstract is written in a session of its own from
+the database. On the same layouts, the band views now agree with flat timing within 16 ps
+in every group:
+
+::
+
+  corner  group        check   bands-flat before  after
+  ss      hit inputs   setup         -0.021      -0.001
+  ss      hit inputs   hold          +0.162      +0.003
+  ss      ring inputs  setup         +0.234      -0.016
+  tt      hit inputs   hold          +0.044      +0.009
+  tt      ring inputs  setup         +0.016      -0.014
+  ff      ring inputs  setup         -0.064      +0.000
+
+The slews are figures of one top layout, so a top that drives the band pins differently
+moves the views' error again. The check shows it at every release.
+
+Each view also writes the mean clk insertion of the band's port registers (the first
+registers behind the hit, chain, presence, adjacency, configuration and reset inputs and
+the last ones ahead of the chain, presence and adjacency outputs) to
+evb_band_CORNER.insertion: 2.567, 1.432 and 0.962 ns at ss, tt and ff on band route
+run 4. The top's trunk aims the band clock pins at it. Before, it aimed at the mean of the
+model's earliest and latest clock tree arcs, about 0.3 ns less at ss, and the targets
+script found the port registers 0.41 to 0.43 ns after the top's registers there.
