@@ -134,8 +134,8 @@ band-final: $(BAND_RESULTS)/6_final.gds
 # Each Liberty view is written in a session with its corner alone, because with several
 # corners loaded the fast view takes the slow clock-to-output. A second session of the
 # corner raises the setup and hold values to the derated checks, which the model writer
-# leaves out. The ss and ff views read the band's sign-off extraction, so they are written
-# after the band's sign-off run.
+# leaves out. The views read the band's sign-off netlist and extraction, so they are
+# written after the band's sign-off run.
 BAND_VIEWS := $(BAND_WORK)/views
 BAND_SIGNOFF := $(abspath build/signoff/evb_band)
 BAND_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -149,7 +149,7 @@ BAND_VIEW_ENV = env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp \
   EVB_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 $(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds $(BAND_SIGNOFF)/layout/final.v \
-  $(BAND_SIGNOFF)/parasitics/ss_100C_1v60.spef $(BAND_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
+  $(foreach corner,$(BAND_VIEW_CORNERS),$(BAND_SIGNOFF)/parasitics/$(corner).spef) \
   $(addprefix flow/evb_band/,views.tcl view_load.tcl view_checks.tcl view_lef.tcl) \
   flow/common/view_checks.tcl flow/common/lef_antenna.tcl flow/common/port_registers.tcl $(BAND_SDC)
 	mkdir -p $(BAND_VIEWS)

@@ -1,21 +1,15 @@
 set corner $::env(EVB_VIEW_CORNER)
-set results $::env(EVB_VIEW_RESULTS)
 set signoff $::env(EVB_VIEW_SIGNOFF)
 
 # ONE CORNER
-# At ss and ff the view reads the band's sign-off netlist and extraction, as flat timing
-# does. Sign-off extracts no tt corner, so the typical view keeps the flow's own.
+# The view reads the band's sign-off netlist and extraction of this corner, as flat
+# timing does.
 read_liberty $::env(EVB_CELL_LIBS)/sky130_fd_sc_hd__$corner.lib
-if {$corner in {ss_100C_1v60 ff_n40C_1v95}} {
-  read_lef $::env(EVB_TECH_LEF)
-  read_lef $::env(EVB_CELL_LEF)
-  read_verilog $signoff/layout/final.v
-  link_design evb_band
-  read_spef $signoff/parasitics/$corner.spef
-} else {
-  read_db $results/6_final.odb
-  read_spef $results/6_final.spef
-}
+read_lef $::env(EVB_TECH_LEF)
+read_lef $::env(EVB_CELL_LEF)
+read_verilog $signoff/layout/final.v
+link_design evb_band
+read_spef $signoff/parasitics/$corner.spef
 
 # CONSTRAINTS
 # Driving cells are left out, because write_timing_model would count the clock port's
