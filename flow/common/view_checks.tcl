@@ -34,49 +34,61 @@ if {![dict size $model]} {
 # against every check (setup, hold, recovery, removal, clock gating) with the derates.
 # Clock to output stays nominal, because the chip's own derates on the instance give its
 # late and early values. Paths under set_max_delay end as no check and are left out.
-set measured {}
-foreach clock [get_clocks *] {
-  set clock_name [get_name $clock]
-  set ports {}
-  dict for {key entry} $model {
-    if {[lindex $key 1] eq $clock_name} {
-      lappend ports [lindex $key 0]
+# Setup is measured first. Hold follows with the data slews that view_hold_slews sets,
+# where the view defines it, since a slower edge at an input delays its data and so hides
+# hold misses.
+proc measure_checks {path_delay} {
+  global model measured
+  foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    set ports {}
+    dict for {key entry} $model {
+      if {[lindex $key 1] eq $clock_name} {
+        lappend ports [lindex $key 0]
+      }
     }
-  }
-  set ports [lsort -unique $ports]
-  if {![llength $ports]} {
-    continue
-  }
-  set_input_delay 0 -clock $clock [get_ports $ports]
-  foreach port $ports {
-    foreach {edge from} {rise -rise_from fall -fall_from} {
-      foreach path_end [find_timing_paths $from [get_ports $port] -path_delay min_max \
-                          -group_path_count 100 -endpoint_path_count 1] {
-        if {![$path_end is_check] || [$path_end is_path_delay]} {
-          continue
-        }
-        set target_edge [$path_end target_clk_edge]
-        if {[get_name [$target_edge clock]] ne $clock_name || [$target_edge transition] ni {rise ^}} {
-          continue
-        }
-        set arrival [expr {[$path_end data_arrival_time] * 1e9}]
-        set latency [expr {[$path_end target_clk_delay] * 1e9}]
-        set margin [expr {[$path_end margin] * 1e9}]
-        if {[$path_end min_max] eq "max"} {
-          set key [list $port $clock_name setup_rising $edge]
-          set value [expr {$arrival - $latency + $margin}]
-        } else {
-          set key [list $port $clock_name hold_rising $edge]
-          set value [expr {$latency + $margin - $arrival}]
-        }
-        if {![dict exists $measured $key] || $value > [dict get $measured $key]} {
-          dict set measured $key $value
+    set ports [lsort -unique $ports]
+    if {![llength $ports]} {
+      continue
+    }
+    set_input_delay 0 -clock $clock [get_ports $ports]
+    foreach port $ports {
+      foreach {edge from} {rise -rise_from fall -fall_from} {
+        foreach path_end [find_timing_paths $from [get_ports $port] -path_delay $path_delay \
+                            -group_path_count 100 -endpoint_path_count 1] {
+          if {![$path_end is_check] || [$path_end is_path_delay]} {
+            continue
+          }
+          set target_edge [$path_end target_clk_edge]
+          if {[get_name [$target_edge clock]] ne $clock_name || [$target_edge transition] ni {rise ^}} {
+            continue
+          }
+          set arrival [expr {[$path_end data_arrival_time] * 1e9}]
+          set latency [expr {[$path_end target_clk_delay] * 1e9}]
+          set margin [expr {[$path_end margin] * 1e9}]
+          if {$path_delay eq "max"} {
+            set key [list $port $clock_name setup_rising $edge]
+            set value [expr {$arrival - $latency + $margin}]
+          } else {
+            set key [list $port $clock_name hold_rising $edge]
+            set value [expr {$latency + $margin - $arrival}]
+          }
+          if {![dict exists $measured $key] || $value > [dict get $measured $key]} {
+            dict set measured $key $value
+          }
         }
       }
     }
+    unset_input_delay -clock $clock [get_ports $ports]
   }
-  unset_input_delay -clock $clock [get_ports $ports]
 }
+
+set measured {}
+measure_checks max
+if {[llength [info procs view_hold_slews]]} {
+  view_hold_slews
+}
+measure_checks min
 
 # LIBERTY
 # A value is raised where the derated check needs more than the model states, never lowered.
