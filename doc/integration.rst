@@ -38,6 +38,9 @@ are scalar they are written at the slews that the top gives at the band pins (0.
 at ``clk``, 0.05 ns at the hits and up to 1.5 ns at ``test_mode`` at ss). A band view
 used under another top holds only for similar slews. ``make handoff-check`` times the top view in a chip-level session with the
 port budgets below and compares each port group with flat timing of the same corner.
+The flat timing reports (``make flat-timing``) give the worst path through every boundary
+for each mode and corner. Their summary and the worst path of the release 1.0 run are in
+the release 1.0 record in ``runs/``, and the bus plan record gives each hop's slack.
 
 Placement at the chip level
 ---------------------------
@@ -60,7 +63,8 @@ Timing at the boundary
 * The port budgets are the requirements' (hits 5.0 ns, event port 5.6 ns, ring 20 ns
   on ``ring_clk``, every other port 5.0 ns), counted from the mean arrival of ``clk``
   at the block's registers. That arrival lies behind the ``clk`` pin by the insertion
-  delay below (top sign-off run 6, sign-off's extraction, one corner a session), so the
+  delay below (release 1.0 run, sign-off's extraction, one corner a session; band
+  registers are the bands' port registers), so the
   chip's clock tree should reach the ``clk`` pin that much earlier than the front-end
   and serializer registers.
 
@@ -73,20 +77,20 @@ Timing at the boundary
        - band registers
        - SRAM ``clk0``
      * - ss_100C_1v60
-       - 4.495 ns
-       - 4.281 to 4.765 ns
-       - 4.564 to 4.584 ns
-       - 4.426 to 4.626 ns
+       - 4.583 ns
+       - 4.202 to 4.825 ns
+       - 4.619 to 4.657 ns
+       - 4.599 to 4.740 ns
      * - tt_025C_1v80
-       - 2.541 ns
-       - 2.419 to 2.701 ns
-       - 2.609 to 2.623 ns
-       - 2.519 to 2.639 ns
+       - 2.599 ns
+       - 2.394 to 2.753 ns
+       - 2.605 to 2.631 ns
+       - 2.619 to 2.698 ns
      * - ff_n40C_1v95
-       - 1.691 ns
-       - 1.618 to 1.814 ns
-       - 1.765 to 1.774 ns
-       - 1.691 to 1.769 ns
+       - 1.728 ns
+       - 1.614 to 1.858 ns
+       - 1.741 to 1.757 ns
+       - 1.764 to 1.818 ns
 
 * ``ring_clk`` is asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are
   asynchronous and synchronized inside.
@@ -98,8 +102,9 @@ Timing at the boundary
   which reads the band netlists, is the check that times the shift paths as built.
 * The SRAMs' ``addr0`` and ``wmask0`` pins have a 0.04 ns slew limit in their Liberty,
   read between 10% and 90% of the swing. Each pin has a clkinv_16 against it, fed by a
-  second clkinv_16 and a buf_12, and on the routed top the slews are 0.035 to 0.038 ns at
-  ss, 0.023 to 0.025 ns at tt and 0.018 to 0.019 ns at ff (``make top-clock-report``).
+  second clkinv_16 and a buf_12, and on the routed top of the release 1.0 run the slews
+  are 0.035 to 0.039 ns at ss, 0.023 to 0.026 ns at tt and 0.018 to 0.020 ns at ff (``make
+  top-clock-report``).
   Each ``dout0`` pin drives a buf_4 receiver placed against it.
 * The SRAMs have only a typical Liberty, which the SDC derates by 10% each way. Every
   figure that involves them (their read and write paths, their clock pins' skew, the

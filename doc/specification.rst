@@ -663,36 +663,44 @@ count from the mean clock arrival at the registers.
 
 Flat timing of the routed levels (both netlists, each level's extracted parasitics, one
 corner a session) shows how the budgets are met at the boundaries. Slack is in ns, setup
-at ss and hold at ff in the functional mode, from the flat timing script on top route
-run 15 and band route run 4 (top sign-off run 6, band sign-off run 7).
+at ss and hold at ss and ff in the functional mode, from the flat timing script in the
+release 1.0 run.
 
 .. list-table::
    :header-rows: 1
 
    * - boundary
      - setup, ss
+     - hold, ss
      - hold, ff
    * - top inputs (hits, evt_ready, controls)
-     - +0.010 (evt_ready)
-     - +0.343
+     - +0.200 (evt_ready)
+     - +0.349
+     - +0.360
    * - chain, band to band
-     - +7.401
-     - +0.500
+     - +7.419
+     - +1.748
+     - +0.492
    * - presence, band to band
-     - +4.806
-     - +0.282
+     - +4.787
+     - +1.081
+     - +0.274
    * - adjacency, band to band
-     - +7.224
-     - +0.590
+     - +7.205
+     - +2.108
+     - +0.597
    * - bands to top
-     - +6.668
-     - +0.328
+     - +7.121
+     - +0.853
+     - +0.187
    * - top to bands
-     - +7.701
-     - +0.067
+     - +7.198
+     - -0.105 (``ring_reset`` removal, band 2)
+     - -0.048
    * - event and scan outputs
-     - +4.698
-     - +0.140
+     - +4.095
+     - +0.784
+     - +0.234
 
 Bus plan
 --------
@@ -749,11 +757,11 @@ Bus plan
      - a port buffer in the strip
      - registered in the band
 
-The bus plan record in runs gives every hop as routed, with its longest and mean wire
-and the worst flat slack of its bits. Two points differ from the plan above. Inside
-the band the chain and presence feedthroughs also use met1 and met4 (longest 588 um
-from the input pin to the station). In the south channel the router took met1 for most
-of the configuration wire (49 to 81% by hop) instead of met3. Every hop meets its
-timing in flat analysis. The least setup slack is on the presence hops (+4.806 ns at
-ss), and the least hold slack on the configuration bus into band 3 (+0.067 ns at ff),
-the shortest hop from the top.
+The bus plan record in runs gives every hop as routed in the release 1.0 run, with its
+longest and mean wire and the worst flat slack of its bits. Two points differ from the
+plan above. Inside the band the chain and presence feedthroughs also use met1 and met4
+(longest 588 um from the input pin to the station). In the south channel the router took
+met1 for most of the configuration wire (55 to 81% by hop) instead of met3. The least
+setup slack is on the presence hops (+4.787 ns at ss). Every hop meets hold except the
+ring controls into bands 2 and 3 (-0.105 ns at ss and -0.014 ns at ff), which is the
+removal check of ``ring_reset`` that the band view stated too small (release record).

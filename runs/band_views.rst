@@ -149,3 +149,37 @@ evb_band_CORNER.insertion: 2.567, 1.432 and 0.962 ns at ss, tt and ff on band ro
 run 4. The top's trunk aims the band clock pins at it. Before, it aimed at the mean of the
 model's earliest and latest clock tree arcs, about 0.3 ns less at ss, and the targets
 script found the port registers 0.41 to 0.43 ns after the top's registers there.
+
+Hold at fast edges
+------------------
+
+Flat timing of the release 1.0 run missed hold at the removal check of ``ring_reset``
+into band 2's held ring registers (-0.105 ns at ss, -0.048 ns at ff, release record),
+where top sign-off, which reads the band view, passed. The views had been written at the
+largest slews that top route run 15 gave at each pin, 0.84 ns at ``ring_reset`` at ss, and
+the release's top drove that pin from a buf_6 at 0.30 ns. A slower edge delays the data,
+so the view's hold value was too small for the top as built. A scalar view holds one
+value for every slew, so its hold values must come from the fastest edge that a top can
+deliver.
+
+The derated check session (flow/common/view_checks.tcl) now measures setup first, at the
+slews of view_load.tcl, and then hold, after the band's view_checks.tcl sets every data
+input to the slew of a buffer beside the pin (0.05, 0.03 and 0.02 ns at ss, tt and ff).
+On band route run 4 the hold values at ``ring_reset`` at ss rose from 2.013 to 2.357 ns,
+and the largest rise over all inputs was 0.631 ns at ss.
+
+Top route run 19 was built on these views from the floorplan. Its sign-off passed
+(top sign-off run 10, SIGNOFF PASS, setup +0.249 ns, hold +0.082 ns), and flat timing of
+it with band sign-off run 7 passed in both modes:
+
+::
+
+  mode   corner             WNS ns       TNS ns    hold ns  hold TNS ns
+  func   ss_100C_1v60        0.213        0.000      0.348        0.000
+  func   ff_n40C_1v95        4.449        0.000      0.062        0.000
+  shift  ss_100C_1v60       18.455        0.000      0.372        0.000
+  shift  ff_n40C_1v95       23.525        0.000      0.062        0.000
+
+  top to bands                   7.211 / 0.608    10.441 / 0.145    45.036 / 0.608    48.173 / 0.145
+
+This was not a clean-checkout run, and the hand-off views were not written from it.

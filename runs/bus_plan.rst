@@ -1,9 +1,9 @@
 Bus plan as routed
 ==================
 
-Written by ``make bus-plan`` (scripts/bus_plan.tcl) on top route run 15 and band route
-run 4, with flat timing of their sign-off netlists and parasitics (top sign-off run 6,
-band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
+Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.0 run, on the top and
+band that it routed, with flat timing of their sign-off netlists and parasitics in the
+functional mode at ss_100C_1v60 and ff_n40C_1v95.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - flop
      - 1, feedthrough
      - +7.427 ss
-     - +0.523 ff
+     - +0.524 ff
    * - result chain
      - band 1 to 2
      - 197
@@ -39,8 +39,8 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.401 ss
-     - +0.500 ff
+     - +7.419 ss
+     - +0.492 ff
    * - result chain
      - band 2 to 3
      - 197
@@ -51,18 +51,18 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - flop
      - 1, feedthrough
      - +7.425 ss
-     - +0.524 ff
+     - +0.523 ff
    * - result chain
      - band 3 to top
      - 197
      - top region
-     - met1 30%, met2 21%, met3 46%, met4 2%, met5 1%
-     - 415.9
-     - 139.5
+     - met1 26%, met2 21%, met3 47%, met4 5%, met5 1%
+     - 389.2
+     - 136.4
      - flop
      - none, clock gate enable (1); 1 at the pin (196)
-     - +6.668 ss
-     - +0.328 ff
+     - +7.121 ss
+     - +0.187 ff
    * - presence
      - band 0 to 1
      - 33
@@ -83,8 +83,8 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.812 ss
-     - +0.282 ff
+     - +4.830 ss
+     - +0.274 ff
    * - presence
      - band 2 to 3
      - 33
@@ -116,8 +116,8 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.806 ss
-     - +0.381 ff
+     - +4.787 ss
+     - +0.388 ff
    * - presence
      - band 3 to 2
      - 33
@@ -127,8 +127,8 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.869 ss
-     - +0.389 ff
+     - +4.867 ss
+     - +0.388 ff
    * - adjacency
      - band 0 to 1
      - 8
@@ -149,8 +149,8 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.804 ss
-     - +0.614 ff
+     - +7.823 ss
+     - +0.606 ff
    * - adjacency
      - band 2 to 3
      - 8
@@ -171,8 +171,8 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.285 ss
-     - +0.599 ff
+     - +7.286 ss
+     - +0.598 ff
    * - adjacency
      - band 2 to 1
      - 8
@@ -182,8 +182,8 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.224 ss
-     - +0.590 ff
+     - +7.205 ss
+     - +0.597 ff
    * - adjacency
      - band 3 to 2
      - 8
@@ -193,158 +193,158 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.286 ss
+     - +7.284 ss
      - +0.598 ff
    * - configuration
      - top to band 0
      - 18
      - south channel
-     - met1 81%, met2 3%, met3 17%
-     - 1689.1
-     - 1602.1
+     - met1 81%, met2 3%, met3 16%, met4 <1%, met5 <1%
+     - 1679.9
+     - 1580.4
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.701 ss
-     - +0.551 ff
+     - +7.198 ss
+     - +0.593 ff
    * - configuration
      - top to band 1
      - 18
      - south channel
-     - met1 71%, met2 3%, met3 25%
-     - 1131.9
-     - 1046.6
+     - met1 75%, met2 3%, met3 22%, met4 <1%, met5 <1%
+     - 1121.4
+     - 1023.2
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.506 ss
-     - +0.312 ff
+     - +8.014 ss
+     - +0.382 ff
    * - configuration
      - top to band 2
      - 18
      - south channel
-     - met1 65%, met2 5%, met3 30%
-     - 588.7
-     - 496.7
+     - met1 66%, met2 5%, met3 28%, met4 <1%, met5 1%
+     - 576.1
+     - 475.7
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.641 ss
-     - +0.131 ff
+     - +8.065 ss
+     - +0.175 ff
    * - configuration
      - top to band 3
      - 18
      - south channel
-     - met1 49%, met2 19%, met3 32%
-     - 158.8
-     - 91.9
+     - met1 55%, met2 14%, met3 31%
+     - 170.2
+     - 106.5
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.670 ss
-     - +0.067 ff
+     - +9.321 ss
+     - +0.143 ff
    * - ring serial
      - top to band 0
      - 1
      - top region, south channel, channel 1/2
-     - met1 36%, met2 8%, met3 49%, met4 7%, met5 <1%
-     - 4862.0
-     - 4862.0
+     - met1 38%, met2 14%, met3 37%, met4 <1%, met5 11%
+     - 4838.0
+     - 4838.0
      - port
      - 144, ring segment
-     - +23.733 ss
-     - +1.705 ff
+     - +24.007 ss
+     - +1.582 ff
    * - ring serial
      - band 0 to 1
      - 1
      - south channel
-     - met1 96%, met2 4%
-     - 443.4
-     - 443.4
+     - met1 98%, met2 2%
+     - 435.3
+     - 435.3
      - flop
      - 144, ring segment
-     - +45.126 ss
-     - +0.929 ff
+     - +45.117 ss
+     - +0.923 ff
    * - ring serial
      - band 1 to 2
      - 1
      - south channel
-     - met1 97%, met2 3%
-     - 441.4
-     - 441.4
+     - met1 96%, met2 4%
+     - 444.1
+     - 444.1
      - flop
      - 144, ring segment
-     - +45.206 ss
-     - +0.890 ff
+     - +45.210 ss
+     - +0.873 ff
    * - ring serial
      - band 2 to 3
      - 1
      - south channel
-     - met1 38%, met2 7%, met3 55%
-     - 461.8
-     - 461.8
+     - met1 <1%, met2 2%, met3 98%
+     - 433.9
+     - 433.9
      - flop
      - 144, ring segment
-     - +45.082 ss
-     - +0.927 ff
+     - +45.368 ss
+     - +0.835 ff
    * - ring serial
      - band 3 to top
      - 1
-     - south channel, top region
-     - met1 98%, met2 2%
-     - 321.8
-     - 321.8
+     - top region, south channel
+     - met1 40%, met2 1%, met3 3%, met4 56%
+     - 605.0
+     - 605.0
      - flop
      - 1 after logic
-     - +45.447 ss
-     - +0.861 ff
+     - +45.814 ss
+     - +0.810 ff
    * - ring controls
      - top to band 0
      - 4
      - south channel
-     - met1 63%, met2 3%, met3 34%
-     - 1950.5
-     - 1933.2
+     - met1 84%, met2 4%, met3 12%
+     - 1991.2
+     - 1978.7
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +17.746 ss
-     - +0.714 ff
+     - +18.026 ss
+     - +0.366 ff
    * - ring controls
      - top to band 1
      - 4
      - south channel
-     - met1 49%, met2 3%, met3 48%
-     - 1408.1
-     - 1379.7
+     - met1 78%, met2 5%, met3 17%
+     - 1447.1
+     - 1424.0
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +18.530 ss
-     - +0.500 ff
+     - +18.679 ss
+     - +0.189 ff
    * - ring controls
      - top to band 2
      - 4
      - south channel
-     - met1 48%, met2 4%, met3 48%
-     - 838.4
-     - 825.0
+     - met1 66%, met2 6%, met3 28%
+     - 889.9
+     - 868.9
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.333 ss
-     - +0.245 ff
+     - +19.584 ss
+     - -0.105 ss
    * - ring controls
      - top to band 3
      - 4
      - south channel
-     - met1 96%, met2 4%
-     - 278.6
-     - 262.7
+     - met1 94%, met2 6%
+     - 325.7
+     - 288.2
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.320 ss
-     - +0.268 ff
+     - +19.601 ss
+     - -0.014 ff
    * - ring clock
      - top to band 0
      - 1
      - top region, south channel, channel 0/1, channel 2/3, channel 1/2
-     - met1 7%, met2 9%, met3 60%, met4 24%
-     - 6138.3
-     - 6138.3
+     - met1 17%, met2 18%, met3 50%, met4 15%
+     - 6157.0
+     - 6157.0
      - port
      - clock
      - clock
@@ -353,9 +353,9 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 1
      - 1
      - top region, south channel, channel 1/2, channel 2/3
-     - met1 8%, met2 9%, met3 58%, met4 25%
-     - 5397.2
-     - 5397.2
+     - met1 16%, met2 17%, met3 51%, met4 17%
+     - 5410.1
+     - 5410.1
      - port
      - clock
      - clock
@@ -364,9 +364,9 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 2
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 7%, met2 <1%, met3 55%, met4 33%, met5 5%
-     - 6155.0
-     - 6155.0
+     - met1 14%, met2 18%, met3 54%, met4 15%
+     - 6158.4
+     - 6158.4
      - port
      - clock
      - clock
@@ -375,9 +375,9 @@ band sign-off run 7) in the functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 3
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 7%, met2 <1%, met3 69%, met4 24%
-     - 6199.3
-     - 6199.3
+     - met1 18%, met2 8%, met3 58%, met4 16%
+     - 6213.3
+     - 6213.3
      - port
      - clock
      - clock

@@ -299,3 +299,93 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 119,074, 74.2% of the core with macros
      - top_signoff
+   * - top
+     - route run 16, trunk aimed at the band's port registers
+     - GDS
+     - +0.300 (flow, repair stage)
+     - 0
+     - +0.035 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - top
+     - sign-off run 7 (route run 16), FAIL clocks: slew 181 ps at tt
+     - sign-off
+     - +0.320
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 117,310
+     - top_route
+   * - top
+     - route run 17, second clock net split
+     - GDS
+     - +0.385 (flow, repair stage)
+     - 0
+     - +0.084 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - top
+     - sign-off run 8 (route run 17), FAIL electrical: ring clock trunk 1.535 ns at ss
+     - sign-off
+     - +0.351
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 118,060
+     - top_route
+   * - top
+     - route run 18, second split without the band nets
+     - GDS
+     - +0.309 (flow, repair stage)
+     - 0
+     - +0.044 (flow)
+     - 0
+     - 0
+     - 
+     - top_route
+   * - band
+     - release 1.0: built again from a clean checkout, sign-off run 8, SIGNOFF PASS
+     - sign-off
+     - +0.152
+     - 0
+     - +0.012 (shift, ff)
+     - 0
+     - 0
+     - 261,230
+     - release_1_0
+   * - top
+     - release 1.0: route run 18 built again from a clean checkout, sign-off run 9, SIGNOFF PASS
+     - sign-off
+     - +0.228
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 117,770
+     - release_1_0
+   * - top
+     - route run 19, band views with hold at fast edges
+     - GDS
+     - +0.307 (flow, repair stage)
+     - 0
+     - +0.097 (flow)
+     - 0
+     - 0
+     - 
+     - band_views
+   * - top
+     - sign-off run 10 (route run 19), SIGNOFF PASS; flat timing PASS (hold +0.348 ss, +0.062 ff)
+     - sign-off
+     - +0.249
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 117,760
+     - band_views

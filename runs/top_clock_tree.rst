@@ -193,3 +193,9 @@ Against the view's insertion the bands sit 0.07 to 0.09 ns after the top's mean 
 Their port registers, which the targets script holds to 0.3 ns, sit another 0.32 ns
 later inside the band (own checks record), so the trunk should aim at their insertion
 rather than the view's.
+
+From route run 16 the trunk aims at the port registers' mean insertion that each band
+view states (2.567 ns at ss on band route run 4), and the targets script reads them
++0.052 to +0.095 ns from the top's mean at ss (top route record, runs 16 to 18). The
+balance delays the top's own tree for this, so the top's registers sit about 0.44 ns
+later than on run 15.

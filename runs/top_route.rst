@@ -206,3 +206,46 @@ Sign-off run 5 of that database passed every check except the slew at u_band0/te
 lifts the case on the ports that a level names (test_mode at the top) while it runs. On
 the same routed database it found 4 slew violations, inserted 2 buffers and routed 23
 nets again with no violation.
+
+Runs 16 to 18: the trunk aimed at the band's port registers
+-----------------------------------------------------------
+
+The targets script found the bands' port registers 0.41 to 0.43 ns after the top's mean
+clock arrival at ss on run 15 (limit 0.3 ns). The trunk had aimed each band clock pin at
+the top's mean less the mean of the band view's earliest and latest clock tree arcs,
+about 2.25 ns at ss, while the port registers sit 2.567 ns behind the pin. Each band
+view now states the port registers' mean insertion (band views record), and the trunk
+aims at it. Run 16, from the floorplan on the new views:
+
+::
+
+  clock_trunk: band insertion delay 2.567 ns, band pins -0.844 ns early before balancing
+  clock_trunk: 1 delay stages, band pins 0.049 ns from their target
+
+The band pins cannot come earlier, since the west trunk is already the shortest path to
+them, so the balance put a clkdlybuf4s50_1 ahead of the top's own tree, and the top's
+registers moved from 4.495 to 4.940 ns at ss on placement estimates. On the routed
+layout the targets script then read the port registers +0.052 to +0.095 ns from the
+top's mean at ss and +0.020 to +0.037 ns at ff.
+
+Top sign-off run 7 (on run 16) failed one check:
+
+::
+
+  FAIL  clocks       11 of 13 items passed
+        fail slew/func/tt_025C_1v80: 180.52 ps (at most 150), u_sram/pin_data[108]$_DFF_P_/CLK; 2 of 1712 pins over
+
+The clock net split after the tree (clock_split.tcl) had cut the SRAM data clock's leaf
+at the median of its sinks, which left u_sram/pin_data[108] at x = 3,373 um on one
+clkbuf_16 with two sinks at 2,798 and 2,814 um. Run 17 splits the nets still over the
+limit once more after repair. That cured the data clock (clocks passed in sign-off
+run 8), but the same pass gave the ring clock nets into the bands a third twin, and the
+ring clock trunk that feeds the twins rose to 1.535 ns of slew at ss:
+
+::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/ss_100C_1v60: 4 pins over; worst clkbuf_1_1_0_ring_clk_split_split/A 1.535 ns (at most 1.5)
+
+All four pins are on clknet_0_ring_clk. Run 18 leaves the nets into the bands out of the
+second pass, so the ring clock keeps the structure of run 16, which passed electrical.

@@ -13,49 +13,59 @@ the record path, the event buffer and the top of the configuration ring.
 
 ![Routed top: the four routed bands in the west, the 2 x 2 SRAM array with its strip in the east, the met4 and met5 grid over all](runs/pictures/evb_top.png)
 
-**Both levels are signed off by `signoff`: band sign-off run 7 and top sign-off run 6
-end in SIGNOFF PASS, and both pass `signoff run --release` on the same databases.** Flat
-timing across both levels passes in both modes at ss and ff, and so do the scan shift
-and four-state simulations. Two own checks miss: the targets script finds the bands'
-port registers 0.41 to 0.43 ns after the top's mean clock arrival at ss (limit 0.3 ns),
-and the top views disagree with flat timing by up to 0.23 ns at the hit and ring inputs.
-Both stand in `signoff/pending` and below. Release 1.0, a `make signoff` and `make
-handoff` from a clean checkout, has not been run yet.
+## Release 1.0
+
+Release 1.0 is commit 97392d3: one `make signoff` from a clean checkout with an empty
+build folder (2 h 13 min), then `make handoff` and `signoff run --release` on both levels
+(runs/release_1_0.rst). Every figure in the table below comes from that run.
+
+| check | verdict |
+|---|---|
+| `signoff`, `evb_band` | SIGNOFF PASS (also with `--release`) |
+| `signoff`, `evb_top` | SIGNOFF PASS (also with `--release`) |
+| flat timing script | **FAIL**: functional hold -0.105 ns at ss and -0.048 ns at ff, the removal check of `ring_reset` into band 2's held ring registers |
+| scan shift script | PASS, 12 of 12 chains |
+| four-state script | PASS |
+| targets script | PASS |
+| `make handoff` | PASS, 37 files with a manifest |
+| top views against flat timing (`make handoff-check`) | **FAIL**: ring inputs' setup 50 ps pessimistic at ss, tolerance 20 ps; every other group within 8 ps |
+
+**The release is not signed off**, because flat timing misses hold on one path class. Both
+levels pass `signoff`, and the misses stand in `signoff/pending` and under Open below.
 
 ## Targets and results
 
 Figures from layouts rest on the SRAMs' typical-only Liberty, so those that involve the
-SRAMs are estimates. The band figures come from band sign-off run 7 and the top figures
-from top sign-off run 6 and the own checks, on the routed databases of band route run 4
-and top route run 15. The scripts of commit 60d3e68 rebuild both databases (the band's
-bit for bit, checked by a second run of its repair stage).
+SRAMs are estimates. Every figure comes from the release 1.0 run of commit 97392d3
+(band sign-off run 8, top sign-off run 9, and the own checks and hand-off targets of
+that run).
 
-| target | requirement | measured | run | commit |
-|---|---|---|---|---|
-| throughput | one event in 10 cycles | 10.0 cycles per event | bench `workload`, both sign-off runs | 60d3e68 |
-| latency, every band | at most 20 cycles | 17 cycles in each band | bench `latency`, targets script | 60d3e68 |
-| band setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.152 ns | band sign-off run 7 | 60d3e68 |
-| band hold, every mode and corner | slack >= 0 | +0.012 ns (shift, ff) | band sign-off run 7 | 60d3e68 |
-| band electrical limits | none over | none over | band sign-off run 7 | 60d3e68 |
-| band utilization | 54% | 53.6% | band sign-off run 7 | 60d3e68 |
-| band DRC, LVS, antennas | clean | clean | band sign-off run 7 | 60d3e68 |
-| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.383 ns | top sign-off run 6 | 60d3e68 |
-| top hold, both modes, every corner | slack >= 0 | +0.022 ns (ff) | top sign-off run 6 | 60d3e68 |
-| top DRC, LVS, antennas, electrical, clocks, levels | clean | clean | top sign-off run 6 | 60d3e68 |
-| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.038 ns at ss, 0.018 to 0.019 ns at ff | top sign-off run 6, top clock report | 60d3e68 |
-| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.010 ns (evt_ready, ss), hold +0.302 ns (ss) and +0.062 ns (ff); shift: hold +0.327 ns (ss) and +0.062 ns (ff) | flat timing script | 60d3e68 |
-| clock balance across the levels | band port registers within 0.3 ns of the top's mean | **+0.405 to +0.426 ns** at ss, +0.146 to +0.155 ns at ff; SRAM clk0 -0.069 to +0.131 ns | targets script | 60d3e68 |
-| band channels | at most 20 um | 19.32 um | targets script | 60d3e68 |
-| die outline | 4:1, at most 4,571,044 um2 | 4,276.16 x 1,068.96 um, 4.00:1, 4,571,044 um2 | top sign-off run 6 (goal) | 60d3e68 |
-| layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands | targets script | 60d3e68 |
-| static IR drop | 3% over both levels | band 0.010% + top 0.724% = 0.734% | targets script | 60d3e68 |
-| scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift (2,306 and 2,305 flip-flops a band chain, 427 and 428 at the top) | scan shift script | 60d3e68 |
-| four-state reset | no control output unknown after reset | no unknown control output; 45 records left the event port | four-state script | 60d3e68 |
-| band cells | about 17,000 (an estimate) | 27,507 synthesized, 31,436 placed (K = 3) | band sign-off run 7 | 60d3e68 |
-| top cells | about 15,000 (an estimate) | 8,563 synthesized, 13,089 placed | top sign-off run 6 | 60d3e68 |
-| cells placed over the five placements | about 83,000 (an estimate) | 138,833 (4 x 31,436 + 13,089) | both sign-off runs | 60d3e68 |
-| coverage | 90% lines and branches | 100% of counted lines and branches, both levels | both sign-off runs | 60d3e68 |
-| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | both sign-off runs | 60d3e68 |
+| target | requirement | measured |
+|---|---|---|
+| throughput | one event in 10 cycles | 10.0 cycles per event (bench `workload`) |
+| latency, every band | at most 20 cycles | 17 cycles in each band (bench `latency`, targets script) |
+| band setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.152 ns |
+| band hold, every mode and corner | slack >= 0 | +0.012 ns (shift, ff) |
+| band electrical limits | none over | none over |
+| band utilization | 54% | 53.6% |
+| band DRC, LVS, antennas | clean | clean |
+| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.228 ns |
+| top hold, both modes, every corner | slack >= 0 | +0.026 ns |
+| top DRC, LVS, antennas, electrical, clocks, levels | clean | clean |
+| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.039 ns at ss, 0.018 to 0.020 ns at ff |
+| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.200 ns (evt_ready, ss), **hold -0.105 ns (ss) and -0.048 ns (ff)**; shift: hold +0.373 ns (ss) and +0.062 ns (ff) |
+| clock balance across the levels | band port registers within 0.3 ns of the top's mean | +0.036 to +0.076 ns at ss, +0.011 to +0.027 ns at ff; SRAM clk0 +0.016 to +0.157 ns |
+| band channels | at most 20 um | 19.32 um |
+| die outline | 4:1, at most 4,571,044 um2 | 4,276.16 x 1,068.96 um, 4.00:1, 4,571,044 um2 |
+| layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands |
+| static IR drop | 3% over both levels | band 0.010% + top 0.725% = 0.735% |
+| scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift (2,306 and 2,305 flip-flops a band chain, 428 and 427 at the top) |
+| four-state reset | no control output unknown after reset | no unknown control output; 45 records left the event port |
+| band cells | about 17,000 (an estimate) | 27,507 synthesized, 31,436 placed (K = 3) |
+| top cells | about 15,000 (an estimate) | 8,563 synthesized, 12,804 placed |
+| cells placed over the five placements | about 83,000 (an estimate) | 138,548 (4 x 31,436 + 12,804) |
+| coverage | 90% lines and branches | 100% of counted lines and branches, both levels |
+| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 |
 
 The cell counts of the requirements were first estimates. At `CANDIDATES` = 3, the
 smallest accepted value, the band synthesizes to 27,507 cells, because its sorter and
@@ -71,37 +81,36 @@ outlines that it fixes are derived in the specification's floorplan section (ban
 
 Closed:
 
-- specification with floorplan, clocking, port budgets and bus plan; interface; review
-  table with rows R1 to R9 and S1 to S6, each with its covering run;
+- specification with floorplan, clocking, port budgets with the release's flat slack, and
+  bus plan; interface; review table with rows R1 to R9 and S1 to S6, each with its
+  covering run;
 - reference model, vectors and directed model tests; RTL of both levels, CANDIDATES = 3;
 - self-checking top testbench, 12 runs, all passing, with coverage and mutant bars met;
-- the band routed with its placement density capped, repaired on the routed database
-  and signed off (SIGNOFF PASS), its views written one corner a session with derated
-  checks;
-- the top on the routed band views: SRAM pin drivers that meet the macro's slew limit,
-  hold repaired in the shift mode after the tree, the same repair on the routed
-  database, signed off (SIGNOFF PASS, levels included);
-- the project's own checks on the final layouts: flat timing in both modes at ss and ff, scan shift through all 12 chains and the four-state simulation pass, and each own check fails on its bad input;
-- hand-off scripts: `make handoff`, the top views' check against flat timing and the bus
-  plan measured on the layout.
+- both levels built from a clean checkout and signed off by `signoff` (release 1.0),
+  also with `--release`;
+- clock balance across the levels: the band views state their port registers' insertion
+  delay and the top's trunk aims at it (+0.036 to +0.076 ns at ss, limit 0.3 ns);
+- SRAM pin drivers that meet the macro's slew limit at every corner; hold in the shift
+  mode repaired after the tree; the repair on the routed database as a scripted stage;
+- band views that read the band's sign-off extraction and the top's pin slews; the top
+  views agree with flat timing within 8 ps at the hit inputs;
+- scan shift, four-state and targets scripts pass on the release, and each own check
+  fails on its bad input (`make own-checks-test` in the release run);
+- hand-off: `make handoff` from the release run, the bus plan and flat timing excerpts
+  of that run (runs/bus_plan.rst, runs/release_1_0.rst), integration notes with the
+  clock arrivals per corner.
 
 Open:
 
-- clock balance across the levels (targets script): at ss the bands' port registers have
-  their mean arrival 0.405 to 0.426 ns after the top's mean, against 0.3 ns. The top's
-  trunk aims the band clock pins at the insertion delay that the band view gives, and on
-  the band of route run 4 the port registers sit 0.32 ns later than that.
-  Flat timing passes at every boundary. The fix is to aim the trunk at the port
-  registers' insertion, which needs the top built again from the tree;
-- the top views' check (`make handoff-check`) fails its 20 ps tolerance at the hit and
-  ring inputs: hold at the hit inputs is 0.162 ns more optimistic in the view than in
-  flat timing at ss, and setup at the ring inputs 0.233 ns. The band views are scalar
-  and written with ideal slews at the band pins, where the top's tree and port buffers
-  deliver 0.2 to 0.3 ns at ss;
-- release 1.0: one `make signoff` and `make handoff` from a clean checkout, the budgets
-  and bus plan of the specification from that run, and `signoff run --release` on both
-  levels, have not been run; the figures above come from the stage-by-stage runs of
-  this checkout.
+- flat timing of release 1.0 misses hold on the removal of `ring_reset` into band 2's
+  held ring registers (-0.105 ns at ss, -0.048 ns at ff). The band view measured that
+  check at the 0.84 ns slew that an earlier top gave at the pin, and the release's top
+  drives it at 0.30 ns. Commit a992db1 measures the views' hold with fast edges; top
+  route run 19 on it passes sign-off and flat timing (hold +0.348 ns at ss, +0.062 ns at
+  ff) in the working build, but release 1.0 was not run again on it;
+- the top views' check fails its 20 ps tolerance on one group: the ring inputs' setup at
+  ss is 50 ps pessimistic in the view, since the band views carry the slews that an
+  earlier top gave at the ring pins.
 
 ## Use
 
