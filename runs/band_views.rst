@@ -182,4 +182,6 @@ it with band sign-off run 7 passed in both modes:
 
   top to bands                   7.211 / 0.608    10.441 / 0.145    45.036 / 0.608    48.173 / 0.145
 
-This was not a clean-checkout run, and the hand-off views were not written from it.
+The targets script passed on the same layouts (band port registers +0.045 to +0.083 ns
+from the top's mean at ss). This was not a clean-checkout run, and neither the scan
+shift and four-state simulations nor the hand-off views were run on it.

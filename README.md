@@ -17,7 +17,9 @@ the record path, the event buffer and the top of the configuration ring.
 
 Release 1.0 is commit 97392d3: one `make signoff` from a clean checkout with an empty
 build folder (2 h 13 min), then `make handoff` and `signoff run --release` on both levels
-(runs/release_1_0.rst). Every figure in the table below comes from that run.
+(runs/release_1_0.rst). The run started on 696f0f2, and its checkout was moved to
+97392d3, which changes one top script only, before the top's first stage began, so every
+stage ran on the files of 97392d3. Every figure in the table below comes from that run.
 
 | check | verdict |
 |---|---|
