@@ -33,11 +33,14 @@ there lists every file with its level, corner, mode, commit and the run that mad
 Every Liberty view is written in a session of its own with one corner loaded, so the
 fast view carries the fast clock-to-output. The model writer leaves out timing derates,
 so a second session per corner raises each setup and hold value to the check with the
-5% derates. The band's views read its sign-off extraction at ss and ff, and since they
-are scalar they are written at the slews that the top gives at the band pins (0.18 ns
-at ``clk``, 0.05 ns at the hits and up to 1.5 ns at ``test_mode`` at ss). A band view
-used under another top holds only for similar slews. ``make handoff-check`` times the top view in a chip-level session with the
-port budgets below and compares each port group with flat timing of the same corner.
+5% derates. The band's views read its sign-off netlist and extraction, and since they
+are scalar their setup values are taken at the slews that the top gives at the band pins
+(0.18 ns at ``clk``, 0.05 ns at the hits and up to 1.5 ns at ``test_mode`` at ss). Their
+hold values are taken with a 0.05 ns edge at every data pin (0.03 ns at tt, 0.02 ns at
+ff), so that a top that drives a pin harder cannot hide a hold miss. The hold values of
+the release 1.0 views predate this (release 1.0 record). ``make handoff-check`` times the
+top view in a chip-level session with the port budgets below and compares each port
+group with flat timing of the same corner.
 The flat timing reports (``make flat-timing``) give the worst path through every boundary
 for each mode and corner. Their summary and the worst path of the release 1.0 run are in
 the release 1.0 record in ``runs/``, and the bus plan record gives each hop's slack.

@@ -38,8 +38,8 @@ Weak point: the clock delay buffers that clock_skew.tcl adds through insert_buff
 names with the module path twice, for example
 u_slots/u_slots/g_slot\[13\].u_gate.u_gate_clock_delay3177, and read_spef on the database
 cannot place their nets (STA-1650, 192 references on band route run 4), so those nets are
-timed without wires. Since the views below read the sign-off netlist and extraction at
-ss and ff, this is left only in the tt view. Sign-off extracts its own parasitics, and its
+timed without wires. Since the views below read the sign-off netlist and extraction,
+none of them is affected any more. Sign-off extracts its own parasitics, and its
 parasitics check passed.
 
 Derated checks in the view
@@ -120,8 +120,8 @@ insertion of the port registers at ss shows both:
   sign-off extraction, clk at 0.2 ns               2.576 ns
   flat timing (clk pin arrival to registers)       2.567 ns
 
-The views now read the band's sign-off netlist and extraction at ss and ff (tt keeps the
-flow's, as sign-off extracts no tt corner), so make runs them after the band's sign-off,
+The views now read the band's sign-off netlist and extraction of their corner (at first
+only at ss and ff, from commit 696f0f2 at tt as well), so make runs them after the band's sign-off,
 and each pin group gets the slew that the top gives it, the largest of the four bands, from
 flat timing of top route run 15 (flow/evb_band/view_load.tcl). The hits take the median
 (0.048 ns at ss) instead: each has a buffer beside its pin, and with the largest, 0.18 ns,
