@@ -29,10 +29,12 @@ set_propagated_clock [all_clocks]
 
 # PIN SLEWS
 # The model is scalar, so each arc holds for one slew at its pin. The views take the slews
-# that the top gives at the band pins, the largest of the four bands (flat, top route run
-# 15). The hits take the median, 0.048 ns at ss, because each has a buffer beside its pin
-# and only a few reach 0.18 ns. With ideal slews the port registers' insertion came out 0.08 ns short of flat
-# timing at ss, and the setup of ring_capture 0.24 ns short.
+# that the top gives at the band pins, the largest of the four bands, as
+# scripts/band_pin_slews.tcl reads them from the top's sign-off extraction (top route run
+# 15; on run 19 every figure is within 0.03 ns). The hits take the median, 0.048 ns at
+# ss, because each has a buffer beside its pin and only a few reach 0.18 ns. With ideal
+# slews the port registers' insertion came out 0.08 ns short of flat timing at ss, and
+# the setup of ring_capture 0.24 ns short.
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set column [lsearch -exact $corners $corner]
 set clock_slews {
