@@ -31,15 +31,14 @@ set_propagated_clock [all_clocks]
 # The model is scalar, so each arc holds for one slew at its pin. The views take the slews
 # that the top gives at the band pins, the largest of the four bands, as
 # scripts/band_pin_slews.tcl reads them from the top's sign-off extraction (top route run
-# 15; on run 19 every figure is within 0.03 ns). The hits take the median, 0.048 ns at
-# ss, because each has a buffer beside its pin and only a few reach 0.18 ns. With ideal
-# slews the port registers' insertion came out 0.08 ns short of flat timing at ss, and
-# the setup of ring_capture 0.24 ns short.
+# 19). The hits take the median, 0.048 ns at ss, because each has a buffer beside its pin
+# and only a few reach 0.18 ns. With ideal slews the port registers' insertion came out
+# 0.08 ns short of flat timing at ss, and the setup of ring_capture 0.24 ns short.
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set column [lsearch -exact $corners $corner]
 set clock_slews {
-  clk         {{0.182 0.134} {0.120 0.084} {0.092 0.063}}
-  ring_clk    {{0.303 0.248} {0.190 0.150} {0.146 0.115}}
+  clk         {{0.195 0.143} {0.121 0.083} {0.089 0.061}}
+  ring_clk    {{0.346 0.288} {0.225 0.183} {0.162 0.130}}
 }
 dict for {port slews} $clock_slews {
   lassign [lindex $slews $column] rise fall
@@ -48,19 +47,19 @@ dict for {port slews} $clock_slews {
 }
 set input_slews {
   hit_*           {0.05 0.03 0.02}
-  result_in*      {0.52 0.33 0.25}
-  presence_*_in*  {0.87 0.55 0.42}
-  adjacent_*_in*  {0.47 0.30 0.22}
-  config_*        {0.98 0.68 0.40}
-  core_reset      {0.81 0.56 0.34}
-  ring_capture    {0.65 0.43 0.26}
-  ring_reset      {0.84 0.54 0.35}
-  ring_shift      {0.67 0.45 0.28}
-  ring_si         {0.84 0.56 0.37}
-  ring_update     {0.73 0.46 0.31}
-  scan_en         {0.80 0.55 0.35}
+  result_in*      {0.55 0.31 0.21}
+  presence_*_in*  {0.89 0.52 0.34}
+  adjacent_*_in*  {0.48 0.28 0.19}
+  config_*        {0.98 0.60 0.40}
+  core_reset      {0.70 0.43 0.29}
+  ring_capture    {0.62 0.40 0.27}
+  ring_reset      {0.84 0.53 0.35}
+  ring_shift      {0.67 0.43 0.29}
+  ring_si         {0.87 0.57 0.39}
+  ring_update     {0.68 0.42 0.29}
+  scan_en         {0.69 0.43 0.32}
   scan_in*        {0.12 0.07 0.05}
-  test_mode       {1.50 1.02 0.70}
+  test_mode       {1.13 0.82 0.59}
 }
 dict for {pattern slews} $input_slews {
   set_input_transition [lindex $slews $column] [get_ports $pattern]
