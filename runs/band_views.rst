@@ -185,3 +185,45 @@ it with band sign-off run 7 passed in both modes:
 The targets script passed on the same layouts (band port registers +0.045 to +0.083 ns
 from the top's mean at ss). This was not a clean-checkout run, and neither the scan
 shift and four-state simulations nor the hand-off views were run on it.
+
+Pin slews of top route run 19
+-----------------------------
+
+The setup values of the views were still taken at the slews that top route run 15 gave
+at the band pins. scripts/band_pin_slews.tcl now reads them from a top's sign-off
+extraction, with the bands as their views, so that each band pin is the leaf end of the
+top's net. It keeps the largest slew of the four bands at every pin group, and the
+median at the hit pins. On top route run 19 (top sign-off run 10) the table moved by up
+to 0.11 ns:
+
+::
+
+  pin (ss, ns)        run 15   run 19
+  ring_clk rise/fall  0.303/0.248  0.346/0.288
+  clk rise/fall       0.182/0.134  0.195/0.143
+  core_reset          0.81     0.70
+  ring_capture        0.65     0.62
+  scan_en             0.80     0.69
+  test_mode           1.50     1.13
+
+The slower ``ring_clk`` edge gives the ring registers a later clock in flat timing than
+the view had, so the view's setup at ``ring_capture`` was pessimistic. On the same
+layouts, handoff-check had found the ring inputs 21 ps pessimistic at ss (tolerance
+20 ps), 25 ps of it from the band views.
+
+Top route run 20 was built on the new views in the working build from the clock tree
+stage (the first one that reads them). The port registers' insertion at ss rose from
+2.567 to 2.573 ns, and the top came out with the same repair figures as run 19 (+0.307
+ns setup and +0.097 ns hold after the repair on the routed database). Top sign-off run
+11 passed (SIGNOFF PASS, 31 passed, setup +0.249 ns, hold +0.082 ns), the own checks
+passed, and so did handoff-check, every group within 8 ps:
+
+::
+
+  corner  group        check   view-flat before  after   bands-flat before  after
+  ss      ring inputs  setup         -0.021      +0.005          -0.025      +0.001
+  tt      ring inputs  setup         -0.012      +0.003          -0.014      +0.000
+  ff      ring inputs  setup         -0.003      +0.000          -0.003      +0.000
+
+This was a working-build run. The release run on the same commit is recorded in the
+release 1.1 record.

@@ -389,3 +389,23 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 117,760
      - band_views
+   * - top
+     - route run 20, band views at the pin slews of run 19
+     - GDS
+     - +0.307 (flow, repair stage)
+     - 0
+     - +0.097 (flow)
+     - 0
+     - 0
+     - 
+     - band_views
+   * - top
+     - sign-off run 11 (route run 20), SIGNOFF PASS; flat timing PASS; handoff-check PASS (within 8 ps)
+     - sign-off
+     - +0.249
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 117,760
+     - band_views
