@@ -35,15 +35,15 @@ fast view carries the fast clock-to-output. The model writer leaves out timing d
 so a second session per corner raises each setup and hold value to the check with the
 5% derates. The band's views read its sign-off netlist and extraction, and since they
 are scalar their setup values are taken at the slews that the top gives at the band pins
-(0.18 ns at ``clk``, 0.05 ns at the hits and up to 1.5 ns at ``test_mode`` at ss). Their
-hold values are taken with a 0.05 ns edge at every data pin (0.03 ns at tt, 0.02 ns at
-ff), so that a top that drives a pin harder cannot hide a hold miss. The hold values of
-the release 1.0 views predate this (release 1.0 record). ``make handoff-check`` times the
-top view in a chip-level session with the port budgets below and compares each port
-group with flat timing of the same corner.
+(0.19 ns at ``clk``, 0.05 ns at the hits and up to 1.13 ns at ``test_mode`` at ss, read
+by scripts/band_pin_slews.tcl). Their hold values are taken with a 0.05 ns edge at every
+data pin (0.03 ns at tt, 0.02 ns at ff), so that a top that drives a pin harder cannot
+hide a hold miss. ``make handoff-check`` times the top view in a chip-level session with
+the port budgets below and compares each port group with flat timing of the same
+corner. In the release 1.1 run every group agrees within 8 ps.
 The flat timing reports (``make flat-timing``) give the worst path through every boundary
-for each mode and corner. Their summary and the worst path of the release 1.0 run are in
-the release 1.0 record in ``runs/``, and the bus plan record gives each hop's slack.
+for each mode and corner. Their summary and an excerpt of the release 1.1 run are in
+the release 1.1 record in ``runs/``, and the bus plan record gives each hop's slack.
 
 Placement at the chip level
 ---------------------------
@@ -66,7 +66,7 @@ Timing at the boundary
 * The port budgets are the requirements' (hits 5.0 ns, event port 5.6 ns, ring 20 ns
   on ``ring_clk``, every other port 5.0 ns), counted from the mean arrival of ``clk``
   at the block's registers. That arrival lies behind the ``clk`` pin by the insertion
-  delay below (release 1.0 run, sign-off's extraction, one corner a session; band
+  delay below (release 1.1 run, sign-off's extraction, one corner a session; band
   registers are the bands' port registers), so the
   chip's clock tree should reach the ``clk`` pin that much earlier than the front-end
   and serializer registers.
@@ -80,20 +80,20 @@ Timing at the boundary
        - band registers
        - SRAM ``clk0``
      * - ss_100C_1v60
-       - 4.583 ns
-       - 4.202 to 4.825 ns
-       - 4.619 to 4.657 ns
-       - 4.599 to 4.740 ns
+       - 4.582 ns
+       - 4.200 to 4.832 ns
+       - 4.632 to 4.669 ns
+       - 4.598 to 4.747 ns
      * - tt_025C_1v80
        - 2.599 ns
-       - 2.394 to 2.753 ns
-       - 2.605 to 2.631 ns
-       - 2.619 to 2.698 ns
+       - 2.393 to 2.757 ns
+       - 2.611 to 2.635 ns
+       - 2.618 to 2.701 ns
      * - ff_n40C_1v95
-       - 1.728 ns
-       - 1.614 to 1.858 ns
-       - 1.741 to 1.757 ns
-       - 1.764 to 1.818 ns
+       - 1.727 ns
+       - 1.613 to 1.860 ns
+       - 1.743 to 1.758 ns
+       - 1.763 to 1.820 ns
 
 * ``ring_clk`` is asynchronous to ``clk``. ``rst_n`` and ``ring_rst_n`` are
   asynchronous and synchronized inside.
@@ -105,8 +105,8 @@ Timing at the boundary
   which reads the band netlists, is the check that times the shift paths as built.
 * The SRAMs' ``addr0`` and ``wmask0`` pins have a 0.04 ns slew limit in their Liberty,
   read between 10% and 90% of the swing. Each pin has a clkinv_16 against it, fed by a
-  second clkinv_16 and a buf_12, and on the routed top of the release 1.0 run the slews
-  are 0.035 to 0.039 ns at ss, 0.023 to 0.026 ns at tt and 0.018 to 0.020 ns at ff (``make
+  second clkinv_16 and a buf_12, and on the routed top of the release 1.1 run the slews
+  are 0.035 to 0.038 ns at ss, 0.023 to 0.025 ns at tt and 0.018 to 0.019 ns at ff (``make
   top-clock-report``).
   Each ``dout0`` pin drives a buf_4 receiver placed against it.
 * The SRAMs have only a typical Liberty, which the SDC derates by 10% each way. Every

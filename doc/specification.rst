@@ -621,9 +621,10 @@ behind the mean arrival in scan shift. In the band the mux therefore takes ``clk
 from the port, through a clock buffer beside the pin. In the top, where the trunk
 delays the mean arrival to meet the bands, the mux takes ``clk`` through a clock
 buffer of its own from the net of the tree whose arrival, plus the mux and the ring
-tree behind it, comes nearest the mean at the slow corner. In scan shift the tester drives
-``ring_clk`` with the shift clock, because the band's timing view times its ring
-registers from its ``ring_clk`` pin.
+tree behind it, comes nearest the mean at the slow corner. In scan shift ``test_mode``
+selects ``clk`` in every ring clock mux, so ``ring_clk`` clocks nothing and the tester
+may hold it low. Only the timing views need the shift clock on ``ring_clk``, because the
+band's view relates its ring registers to that pin.
 
 Port budgets
 ------------
@@ -664,7 +665,7 @@ count from the mean clock arrival at the registers.
 Flat timing of the routed levels (both netlists, each level's extracted parasitics, one
 corner a session) shows how the budgets are met at the boundaries. Slack is in ns, setup
 at ss and hold at ss and ff in the functional mode, from the flat timing script in the
-release 1.0 run.
+release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -674,33 +675,33 @@ release 1.0 run.
      - hold, ss
      - hold, ff
    * - top inputs (hits, evt_ready, controls)
-     - +0.200 (evt_ready)
-     - +0.349
-     - +0.360
+     - +0.213 (evt_ready)
+     - +0.348
+     - +0.359
    * - chain, band to band
-     - +7.419
-     - +1.748
-     - +0.492
+     - +7.418
+     - +1.750
+     - +0.493
    * - presence, band to band
-     - +4.787
-     - +1.081
+     - +4.789
+     - +1.082
      - +0.274
    * - adjacency, band to band
-     - +7.205
-     - +2.108
+     - +7.206
+     - +2.106
      - +0.597
    * - bands to top
-     - +7.121
-     - +0.853
-     - +0.187
+     - +7.110
+     - +0.864
+     - +0.191
    * - top to bands
-     - +7.198
-     - -0.105 (``ring_reset`` removal, band 2)
-     - -0.048
+     - +7.211
+     - +0.608
+     - +0.145
    * - event and scan outputs
-     - +4.095
-     - +0.784
-     - +0.234
+     - +4.082
+     - +0.776
+     - +0.232
 
 Bus plan
 --------
@@ -757,11 +758,10 @@ Bus plan
      - a port buffer in the strip
      - registered in the band
 
-The bus plan record in runs gives every hop as routed in the release 1.0 run, with its
+The bus plan record in runs gives every hop as routed in the release 1.1 run, with its
 longest and mean wire and the worst flat slack of its bits. Two points differ from the
 plan above. Inside the band the chain and presence feedthroughs also use met1 and met4
 (longest 588 um from the input pin to the station). In the south channel the router took
-met1 for most of the configuration wire (55 to 81% by hop) instead of met3. The least
-setup slack is on the presence hops (+4.787 ns at ss). Every hop meets hold except the
-ring controls into bands 2 and 3 (-0.105 ns at ss and -0.014 ns at ff), which is the
-removal check of ``ring_reset`` that the band view stated too small (release record).
+met1 for most of the configuration wire (52 to 81% by hop) instead of met3. The least
+setup slack is on the presence hops (+4.789 ns at ss), and the least hold slack on the
+configuration hop into band 3 (+0.145 ns at ff).

@@ -1,7 +1,7 @@
 Bus plan as routed
 ==================
 
-Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.0 run, on the top and
+Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.1 run, on the top and
 band that it routed, with flat timing of their sign-off netlists and parasitics in the
 functional mode at ss_100C_1v60 and ff_n40C_1v95.
 
@@ -39,8 +39,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.419 ss
-     - +0.492 ff
+     - +7.418 ss
+     - +0.493 ff
    * - result chain
      - band 2 to 3
      - 197
@@ -51,18 +51,18 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - flop
      - 1, feedthrough
      - +7.425 ss
-     - +0.523 ff
+     - +0.524 ff
    * - result chain
      - band 3 to top
      - 197
      - top region
      - met1 26%, met2 21%, met3 47%, met4 5%, met5 1%
-     - 389.2
-     - 136.4
+     - 391.1
+     - 136.3
      - flop
      - none, clock gate enable (1); 1 at the pin (196)
-     - +7.121 ss
-     - +0.187 ff
+     - +7.110 ss
+     - +0.191 ff
    * - presence
      - band 0 to 1
      - 33
@@ -83,7 +83,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.830 ss
+     - +4.829 ss
      - +0.274 ff
    * - presence
      - band 2 to 3
@@ -116,7 +116,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.787 ss
+     - +4.789 ss
      - +0.388 ff
    * - presence
      - band 3 to 2
@@ -127,7 +127,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.867 ss
+     - +4.868 ss
      - +0.388 ff
    * - adjacency
      - band 0 to 1
@@ -149,7 +149,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.823 ss
+     - +7.821 ss
      - +0.606 ff
    * - adjacency
      - band 2 to 3
@@ -171,8 +171,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.286 ss
-     - +0.598 ff
+     - +7.285 ss
+     - +0.599 ff
    * - adjacency
      - band 2 to 1
      - 8
@@ -182,7 +182,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.205 ss
+     - +7.206 ss
      - +0.597 ff
    * - adjacency
      - band 3 to 2
@@ -193,63 +193,63 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.284 ss
-     - +0.598 ff
+     - +7.285 ss
+     - +0.597 ff
    * - configuration
      - top to band 0
      - 18
      - south channel
      - met1 81%, met2 3%, met3 16%, met4 <1%, met5 <1%
      - 1679.9
-     - 1580.4
+     - 1580.7
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.198 ss
-     - +0.593 ff
+     - +7.211 ss
+     - +0.596 ff
    * - configuration
      - top to band 1
      - 18
      - south channel
      - met1 75%, met2 3%, met3 22%, met4 <1%, met5 <1%
      - 1121.4
-     - 1023.2
+     - 1022.8
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.014 ss
-     - +0.382 ff
+     - +8.027 ss
+     - +0.384 ff
    * - configuration
      - top to band 2
      - 18
      - south channel
-     - met1 66%, met2 5%, met3 28%, met4 <1%, met5 1%
+     - met1 67%, met2 4%, met3 27%, met4 <1%, met5 1%
      - 576.1
-     - 475.7
+     - 475.5
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.065 ss
+     - +8.075 ss
      - +0.175 ff
    * - configuration
      - top to band 3
      - 18
      - south channel
-     - met1 55%, met2 14%, met3 31%
-     - 170.2
-     - 106.5
+     - met1 52%, met2 14%, met3 34%, met4 <1%
+     - 165.4
+     - 106.2
      - flop (17); logic (1)
      - 1 at the pin
-     - +9.321 ss
-     - +0.143 ff
+     - +9.331 ss
+     - +0.145 ff
    * - ring serial
      - top to band 0
      - 1
      - top region, south channel, channel 1/2
-     - met1 38%, met2 14%, met3 37%, met4 <1%, met5 11%
-     - 4838.0
-     - 4838.0
+     - met1 39%, met2 14%, met3 36%, met4 <1%, met5 11%
+     - 4839.7
+     - 4839.7
      - port
      - 144, ring segment
-     - +24.007 ss
-     - +1.582 ff
+     - +23.920 ss
+     - +1.607 ff
    * - ring serial
      - band 0 to 1
      - 1
@@ -259,8 +259,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 435.3
      - flop
      - 144, ring segment
-     - +45.117 ss
-     - +0.923 ff
+     - +45.101 ss
+     - +0.930 ff
    * - ring serial
      - band 1 to 2
      - 1
@@ -270,8 +270,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 444.1
      - flop
      - 144, ring segment
-     - +45.210 ss
-     - +0.873 ff
+     - +45.217 ss
+     - +0.871 ff
    * - ring serial
      - band 2 to 3
      - 1
@@ -281,7 +281,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 433.9
      - flop
      - 144, ring segment
-     - +45.368 ss
+     - +45.366 ss
      - +0.835 ff
    * - ring serial
      - band 3 to top
@@ -292,59 +292,59 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 605.0
      - flop
      - 1 after logic
-     - +45.814 ss
-     - +0.810 ff
+     - +45.813 ss
+     - +0.811 ff
    * - ring controls
      - top to band 0
      - 4
      - south channel
      - met1 84%, met2 4%, met3 12%
-     - 1991.2
-     - 1978.7
+     - 1995.7
+     - 1981.5
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +18.026 ss
-     - +0.366 ff
+     - +17.956 ss
+     - +0.683 ff
    * - ring controls
      - top to band 1
      - 4
      - south channel
-     - met1 78%, met2 5%, met3 17%
+     - met1 79%, met2 5%, met3 16%
      - 1447.1
-     - 1424.0
+     - 1426.8
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +18.679 ss
-     - +0.189 ff
+     - +18.675 ss
+     - +0.498 ff
    * - ring controls
      - top to band 2
      - 4
      - south channel
-     - met1 66%, met2 6%, met3 28%
+     - met1 67%, met2 6%, met3 27%
      - 889.9
-     - 868.9
+     - 872.6
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.584 ss
-     - -0.105 ss
+     - +19.586 ss
+     - +0.215 ff
    * - ring controls
      - top to band 3
      - 4
      - south channel
      - met1 94%, met2 6%
-     - 325.7
-     - 288.2
+     - 330.1
+     - 291.6
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.601 ss
-     - -0.014 ff
+     - +19.606 ss
+     - +0.226 ff
    * - ring clock
      - top to band 0
      - 1
      - top region, south channel, channel 0/1, channel 2/3, channel 1/2
-     - met1 17%, met2 18%, met3 50%, met4 15%
-     - 6157.0
-     - 6157.0
+     - met1 18%, met2 18%, met3 50%, met4 15%
+     - 6159.3
+     - 6159.3
      - port
      - clock
      - clock
@@ -353,9 +353,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 1
      - 1
      - top region, south channel, channel 1/2, channel 2/3
-     - met1 16%, met2 17%, met3 51%, met4 17%
-     - 5410.1
-     - 5410.1
+     - met1 16%, met2 17%, met3 50%, met4 16%
+     - 5412.4
+     - 5412.4
      - port
      - clock
      - clock
@@ -364,9 +364,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 2
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 14%, met2 18%, met3 54%, met4 15%
-     - 6158.4
-     - 6158.4
+     - met1 14%, met2 18%, met3 53%, met4 15%
+     - 6160.7
+     - 6160.7
      - port
      - clock
      - clock
@@ -375,9 +375,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 3
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 18%, met2 8%, met3 58%, met4 16%
-     - 6213.3
-     - 6213.3
+     - met1 19%, met2 8%, met3 57%, met4 16%
+     - 6217.5
+     - 6217.5
      - port
      - clock
      - clock

@@ -409,3 +409,23 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 117,760
      - band_views
+   * - band
+     - release 1.1: built again from a clean checkout, SIGNOFF PASS
+     - sign-off
+     - +0.152
+     - 0
+     - +0.012 (shift, ff)
+     - 0
+     - 0
+     - 261,230
+     - release_1_1
+   * - top
+     - release 1.1: route run 20 built again from a clean checkout, SIGNOFF PASS; flat timing, scan shift, four-state, targets and handoff-check PASS
+     - sign-off
+     - +0.249
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 117,760
+     - release_1_1

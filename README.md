@@ -13,34 +13,33 @@ the record path, the event buffer and the top of the configuration ring.
 
 ![Routed top: the four routed bands in the west, the 2 x 2 SRAM array with its strip in the east, the met4 and met5 grid over all](runs/pictures/evb_top.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 97392d3: one `make signoff` from a clean checkout with an empty
-build folder (2 h 13 min), then `make handoff` and `signoff run --release` on both levels
-(runs/release_1_0.rst). The run started on 696f0f2, and its checkout was moved to
-97392d3, which changes one top script only, before the top's first stage began, so every
-stage ran on the files of 97392d3. Every figure in the table below comes from that run.
+Release 1.1 is commit 61d879d: one `make signoff` from a clean checkout with an empty
+build folder (2 h 1 min), then `make handoff` and `signoff run --release` on both levels
+(runs/release_1_1.rst). Every figure in the table below comes from that run. Both levels
+are signed off, and every own script passes.
 
 | check | verdict |
 |---|---|
 | `signoff`, `evb_band` | SIGNOFF PASS (also with `--release`) |
 | `signoff`, `evb_top` | SIGNOFF PASS (also with `--release`) |
-| flat timing script | **FAIL**: functional hold -0.105 ns at ss and -0.048 ns at ff, the removal check of `ring_reset` into band 2's held ring registers |
+| flat timing script | PASS, both modes at ss and ff |
 | scan shift script | PASS, 12 of 12 chains |
 | four-state script | PASS |
 | targets script | PASS |
 | `make handoff` | PASS, 37 files with a manifest |
-| top views against flat timing (`make handoff-check`) | **FAIL**: ring inputs' setup 50 ps pessimistic at ss, tolerance 20 ps; every other group within 8 ps |
+| top views against flat timing (`make handoff-check`) | PASS, every port group within 8 ps (tolerance 20 ps) |
 
-**The release is not signed off**, because flat timing misses hold on one path class. Both
-levels pass `signoff`, and the misses stand in `signoff/pending` and under Open below.
+Release 1.0 (commit 97392d3, runs/release_1_0.rst) passed `signoff` on both levels but
+missed flat timing on one hold path and the views' check on one port group. Release 1.1
+replaces it.
 
 ## Targets and results
 
 Figures from layouts rest on the SRAMs' typical-only Liberty, so those that involve the
-SRAMs are estimates. Every figure comes from the release 1.0 run of commit 97392d3
-(band sign-off run 8, top sign-off run 9, and the own checks and hand-off targets of
-that run).
+SRAMs are estimates. Every figure comes from the release 1.1 run of commit 61d879d
+(band and top sign-off in that run, and the own checks and hand-off targets of that run).
 
 | target | requirement | measured |
 |---|---|---|
@@ -51,12 +50,12 @@ that run).
 | band electrical limits | none over | none over |
 | band utilization | 54% | 53.6% |
 | band DRC, LVS, antennas | clean | clean |
-| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.228 ns |
-| top hold, both modes, every corner | slack >= 0 | +0.026 ns |
+| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.249 ns |
+| top hold, both modes, every corner | slack >= 0 | +0.082 ns |
 | top DRC, LVS, antennas, electrical, clocks, levels | clean | clean |
-| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.039 ns at ss, 0.018 to 0.020 ns at ff |
-| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.200 ns (evt_ready, ss), **hold -0.105 ns (ss) and -0.048 ns (ff)**; shift: hold +0.373 ns (ss) and +0.062 ns (ff) |
-| clock balance across the levels | band port registers within 0.3 ns of the top's mean | +0.036 to +0.076 ns at ss, +0.011 to +0.027 ns at ff; SRAM clk0 +0.016 to +0.157 ns |
+| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.038 ns at ss, 0.018 to 0.019 ns at ff (`make top-clock-report`) |
+| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.213 ns (evt_ready, ss), hold +0.348 ns (ss) and +0.062 ns (ff); shift: hold +0.372 ns (ss) and +0.062 ns (ff) |
+| clock balance across the levels | band port registers within 0.3 ns of the top's mean | +0.045 to +0.083 ns at ss, +0.013 to +0.029 ns at ff; SRAM clk0 +0.016 to +0.165 ns |
 | band channels | at most 20 um | 19.32 um |
 | die outline | 4:1, at most 4,571,044 um2 | 4,276.16 x 1,068.96 um, 4.00:1, 4,571,044 um2 |
 | layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands |
@@ -64,8 +63,8 @@ that run).
 | scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift (2,306 and 2,305 flip-flops a band chain, 428 and 427 at the top) |
 | four-state reset | no control output unknown after reset | no unknown control output; 45 records left the event port |
 | band cells | about 17,000 (an estimate) | 27,507 synthesized, 31,436 placed (K = 3) |
-| top cells | about 15,000 (an estimate) | 8,563 synthesized, 12,804 placed |
-| cells placed over the five placements | about 83,000 (an estimate) | 138,548 (4 x 31,436 + 12,804) |
+| top cells | about 15,000 (an estimate) | 8,563 synthesized, 12,796 placed |
+| cells placed over the five placements | about 83,000 (an estimate) | 138,540 (4 x 31,436 + 12,796) |
 | coverage | 90% lines and branches | 100% of counted lines and branches, both levels |
 | mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 |
 
@@ -88,31 +87,30 @@ Closed:
   covering run;
 - reference model, vectors and directed model tests; RTL of both levels, CANDIDATES = 3;
 - self-checking top testbench, 12 runs, all passing, with coverage and mutant bars met;
-- both levels built from a clean checkout and signed off by `signoff` (release 1.0),
-  also with `--release`;
+- both levels built from a clean checkout and signed off by `signoff` (release 1.1),
+  also with `--release`, with flat timing, scan shift, four-state and targets passing in
+  the same run;
 - clock balance across the levels: the band views state their port registers' insertion
-  delay and the top's trunk aims at it (+0.036 to +0.076 ns at ss, limit 0.3 ns);
+  delay and the top's trunk aims at it (+0.045 to +0.083 ns at ss, limit 0.3 ns);
 - SRAM pin drivers that meet the macro's slew limit at every corner; hold in the shift
   mode repaired after the tree; the repair on the routed database as a scripted stage;
-- band views that read the band's sign-off extraction and the top's pin slews; the top
-  views agree with flat timing within 8 ps at the hit inputs;
-- scan shift, four-state and targets scripts pass on the release, and each own check
-  fails on its bad input (`make own-checks-test` in the release run);
+- band views that read the band's sign-off extraction, take their setup values at the
+  slews that the top gives at the band pins (scripts/band_pin_slews.tcl) and their hold
+  values with fast edges; the top views agree with flat timing within 8 ps in every port
+  group;
+- each own check fails on its bad input (`make own-checks-test` in the release run);
 - hand-off: `make handoff` from the release run, the bus plan and flat timing excerpts
-  of that run (runs/bus_plan.rst, runs/release_1_0.rst), integration notes with the
+  of that run (runs/bus_plan.rst, runs/release_1_1.rst), integration notes with the
   clock arrivals per corner.
 
 Open:
 
-- flat timing of release 1.0 misses hold on the removal of `ring_reset` into band 2's
-  held ring registers (-0.105 ns at ss, -0.048 ns at ff). The band view measured that
-  check at the 0.84 ns slew that an earlier top gave at the pin, and the release's top
-  drives it at 0.30 ns. Commit a992db1 measures the views' hold with fast edges; top
-  route run 19 on it passes sign-off and flat timing (hold +0.348 ns at ss, +0.062 ns at
-  ff) in the working build, but release 1.0 was not run again on it;
-- the top views' check fails its 20 ps tolerance on one group: the ring inputs' setup at
-  ss is 50 ps pessimistic in the view, since the band views carry the slews that an
-  earlier top gave at the ring pins.
+- `signoff/pending` is empty. Seven mutants survive the bench (one at the top, six in
+  the band, within the sign-off bars); each stands with the reason found for it in the
+  coverage and mutants record.
+- The band views are scalar and carry the slews of one top layout. A top that drives
+  the band pins differently moves their error, and `make handoff-check` shows it at each
+  release.
 
 ## Use
 
