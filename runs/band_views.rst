@@ -190,7 +190,7 @@ Pin slews of top route run 19
 -----------------------------
 
 The setup values of the views were still taken at the slews that top route run 15 gave
-at the band pins. scripts/band_pin_slews.tcl now reads them from a top's sign-off
+at the band pins. scripts/band_pin_slews.tcl (``make band-pin-slews``) now reads them from a top's sign-off
 extraction, with the bands as their views, so that each band pin is the leaf end of the
 top's net. It keeps the largest slew of the four bands at every pin group, and the
 median at the hit pins. On top route run 19 (top sign-off run 10) the table moved by up
@@ -225,5 +225,6 @@ passed, and so did handoff-check, every group within 8 ps:
   tt      ring inputs  setup         -0.012      +0.003          -0.014      +0.000
   ff      ring inputs  setup         -0.003      +0.000          -0.003      +0.000
 
-This was a working-build run. The release run on the same commit is recorded in the
-release 1.1 record.
+On top route run 20 the script reads the same table to the last digit, so the views and
+the top have settled. This was a working-build run. The release run on the same commit is
+recorded in the release 1.1 record.

@@ -11,8 +11,8 @@ values at the pin slews of top route run 19, as scripts/band_pin_slews.tcl reads
 (commit 61d879d). The band views record gives both.
 
 ``make signoff`` took 2 h 1 min of wall time, on 8 threads for the band's routing and 4
-for the top's. The band came out identical to band route run 4 (same figures, same
-views), and the top gave the figures of top route run 20 and sign-off run 11 of the
+for the top's. The band came out with the figures of band route run 4, its views with
+those of the working build's band views, and the top gave the figures of top route run 20 and sign-off run 11 of the
 working build.
 
 Verdicts
@@ -27,7 +27,7 @@ Verdicts
   four_state: PASS
   targets: PASS
 
-``make signoff`` printed no misses and ended with exit 0. The lock is not applicable in
+``make signoff`` printed no misses and no make error. The lock is not applicable in
 the clone, which lies outside the working tree that holds the locked limits. ``signoff
 lock`` passes in the working checkout on the same files.
 
@@ -162,4 +162,5 @@ Not run
 -------
 
 The CI steps are not part of ``make signoff``. They ran on a clean clone of a later
-commit that differs from 61d879d only in documents and run records.
+commit that differs from 61d879d only in documents, run records and ``make
+band-pin-slews``, which prints the band views' slew table and feeds no build.

@@ -72,8 +72,6 @@ foreach pass {functional test} {
 # TABLE
 foreach pattern [concat $clock_pins $data_pins $test_pins] {
   lassign [dict get $largest $pattern] rise fall
-  set rise [sta::time_sta_ui $rise]
-  set fall [sta::time_sta_ui $fall]
   if {$pattern in $clock_pins} {
     puts [format "SLEW %s %-16s rise %.3f fall %.3f" $corner $pattern $rise $fall]
   } else {

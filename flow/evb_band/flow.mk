@@ -168,3 +168,15 @@ band-views: $(BAND_VIEW_FILES)
 # EARLY SIGN-OFF
 band-early: band-place
 	signoff run signoff/evb_band.toml --early $(BAND_RESULTS)/3_place.odb --out $(BAND_WORK)/early
+
+# PIN SLEWS FOR THE VIEWS
+# Prints the slews that the routed top gives at the band pins, one corner a session, for
+# the table in view_load.tcl. A corner whose session fails prints its FAIL line.
+band-pin-slews:
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  SLEW_CORNER=$$corner SLEW_TOP_DIR=$(BUILD)/signoff/evb_top SLEW_BAND_VIEWS=$(BAND_WORK)/views \
+	    SLEW_SDC_DIR=constraints timeout 1800 sta -no_init -exit scripts/band_pin_slews.tcl \
+	    > $(BAND_WORK)/pin_slews_$$corner.log 2>&1 \
+	    || { echo "FAIL $$corner: see $(BAND_WORK)/pin_slews_$$corner.log"; exit 1; }; \
+	  grep '^SLEW' $(BAND_WORK)/pin_slews_$$corner.log; \
+	done

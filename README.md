@@ -128,6 +128,7 @@ KLayout, Magic and Netgen, and the sky130A kit with its SRAM macros in `$PDK_ROO
 | `make own-checks-test` | each own check on its bad input |
 | `make handoff`, `make handoff-check`, `make handoff-check-test` | the hand-off views, the top views against flat timing, and that check on a bad view |
 | `make bus-plan` | the bus plan measured on the routed layout, with the flat slack of each hop |
+| `make band-pin-slews` | the slews that the routed top gives at the band pins, for the band views' table |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
 | `make pictures` | redraws the layout pictures in `runs/pictures` |
 
