@@ -18,7 +18,8 @@ the record path, the event buffer and the top of the configuration ring.
 Release 1.1 is commit 61d879d: one `make signoff` from a clean checkout with an empty
 build folder (2 h 1 min), then `make handoff` and `signoff run --release` on both levels
 (runs/release_1_1.rst). Every figure in the table below comes from that run. Both levels
-are signed off, and every own script passes.
+are signed off, and every own script passes. Later commits change documents, run records
+and `make band-pin-slews`, which feeds no build.
 
 | check | verdict |
 |---|---|
