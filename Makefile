@@ -14,6 +14,7 @@ include flow/evb_top/flow.mk
 include scripts/scripts.mk
 include scripts/bus_plan.mk
 include scripts/handoff.mk
+include eco/eco1/eco.mk
 
 # MODEL AND VECTORS
 model-test:
@@ -42,13 +43,17 @@ signoff-top: top-final
 	signoff run signoff/evb_top.toml --out $(BUILD)/signoff/evb_top || echo evb_top >> $(SIGNOFF_MISSES)
 
 # The top runs in a make of its own, which finds the routed band views when it starts
-# and so builds on them instead of an early abstract.
+# and so builds on them instead of an early abstract. The base's own checks run beside
+# ECO 1, which starts from the signed-off base top.
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_MISSES)
 	$(MAKE) signoff-band
 	$(MAKE) signoff-top
-	$(MAKE) -k own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	{ $(MAKE) -k own-checks || echo own-checks >> $(SIGNOFF_MISSES); } & \
+	{ $(MAKE) signoff-eco1 || echo eco1-build >> $(SIGNOFF_MISSES); \
+	  $(MAKE) -k own-checks-eco1 || echo own-checks-eco1 >> $(SIGNOFF_MISSES); }; \
+	wait
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "misses: $$(cat $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
 
 # LAYOUT PICTURES
@@ -64,4 +69,4 @@ pictures:
 	convert $(BUILD)/top_picture.png -colors 64 runs/pictures/evb_top.png
 
 clean:
-	rm -rf $(BUILD)/evb_band $(BUILD)/evb_top $(BUILD)/signoff $(BUILD)/ci
+	rm -rf $(BUILD)/evb_band $(BUILD)/evb_top $(BUILD)/signoff $(BUILD)/ci $(BUILD)/eco1

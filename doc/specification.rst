@@ -605,6 +605,59 @@ obstruction over every band.
 The south channel carries at most 28 nets along its length (at band 1) on met3,
 against about 60 usable tracks of the 80 that 54.4 um gives.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for late changes made in metal only. A group
+holds 13 cells, and its inputs are tied low by its own two tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - inv_1, inv_4
+     - inversion, a strong inverter for a longer net
+   * - buf_1, buf_4
+     - the buf_4 drives a net between groups
+   * - nand2_1, nor2_2, and2_1, or2_1, xor2_2, mux2_1
+     - logic and row selection
+   * - sdfrtp_1
+     - one scan flip-flop with reset
+   * - conb_1 (two)
+     - ties, one for the gates and one for the flip-flop
+
+A metal-only change cannot add a buffer, so the spacing is set by how far the weakest
+spare output can drive, not by setup at 12.5 ns. The weakest output in the group is the
+xor2_2 at 0.0806 pF of maximum capacitance at ss (the buf_1 allows 0.0815 pF). We keep a
+fifth of it in hand, as the routed repair does, which leaves 64 fF. The write data bit 19
+net of the release 1.1 top carries 83 fF of wire over 438 um between its pins at ss, so
+we count 0.2 fF per um of pin-to-pin distance. Less 9 fF for the largest spare input, the
+weakest output reaches 277 um, and we set the reach to 250 um. The slew limit of 1.5 ns
+binds at the same load, because each capacitance limit in the kit's Liberty lies where
+the rising slew reaches about 1.5 ns at ss, so the fifth in hand keeps it near 1.2 ns.
+Within this reach the spacing follows from the cell budget of 1 to 2% of each level's
+placed cells:
+
+* The band places one group in every 130 um square that holds registers. Its 4,645
+  registers fill 32 such squares, so the band gets 32 groups (416 cells, about 1.3% of
+  its placed cells), and no register lies more than about 150 um from a group.
+* The top's 1,734 registers fill 16 squares of 250 um, so the reach sets the spacing
+  there. A register still more than 220 um from every group gets a group of its own,
+  which the top needed once, so it gets 17 groups (221 cells, about 1.7%).
+
+Each group is placed after global placement at the centre of its square's registers,
+in the least used window of 24 um within 40 um of that point, and the detailed
+placement that follows legalizes it with the design. The gates and tie cells are kept
+out of repair. The flip-flop is not, because a kept flip-flop stops the clock tree
+builder. Its clock, data, scan and reset pins are tied low, so that it sits cleared, joins
+no tree and enters no scan chain. A change that uses it connects its clock to the
+nearest leaf net of the register tree, which moves that leaf's arrival by a few
+picoseconds and is timed again at sign-off. Hanging every spare flip-flop on the tree
+instead would cost clock power and tree balance in every group for cells that may never
+be used. Spares serve changes, not the function, so the cell counts give them apart.
+The band's utilization rises by about 0.7 points with them.
+
 Clocking
 --------
 
@@ -612,19 +665,127 @@ Clocking
 the south channel to the four band clock pins and east into the top. The top's tree
 to each band pin is shortened by the mean insertion delay from that pin to the band's
 port registers, which each band view states, so the port registers, the top registers
-and the SRAM clock pins share one mean arrival at ss. The SRAM clock pins hang on the register tree, each behind a clock buffer of
-its own beside the pin. ``ring_clk`` enters on the east edge and reaches the ring
-registers of the top and, along the south channel, of every band, behind each level's
-``evb_clock_mux``. The tree builder treats a mux input as one more register and
-hangs it at the end of a chain of delay buffers, which put the ring registers 4 to 5 ns
-behind the mean arrival in scan shift. In the band the mux therefore takes ``clk``
-from the port, through a clock buffer beside the pin. In the top, where the trunk
-delays the mean arrival to meet the bands, the mux takes ``clk`` through a clock
-buffer of its own from the net of the tree whose arrival, plus the mux and the ring
-tree behind it, comes nearest the mean at the slow corner. In scan shift ``test_mode``
-selects ``clk`` in every ring clock mux, so ``ring_clk`` clocks nothing and the tester
-may hold it low. Only the timing views need the shift clock on ``ring_clk``, because the
-band's view relates its ring registers to that pin.
+and the SRAM clock pins share one mean arrival at ss. The SRAM clock pins hang on the
+register tree, each behind a clock buffer of its own beside the pin. ``ring_clk``
+enters on the east edge and reaches the ring registers of the top and, along the south
+channel, of every band, behind each level's ``evb_clock_mux``. The tree builder treats
+a mux input as one more register and hangs it at the end of a chain of delay buffers,
+which put the ring registers 4 to 5 ns behind the mean arrival in scan shift. In the
+band the mux therefore takes ``clk`` from the port, through a clock buffer beside the
+pin. In the top, where the trunk delays the mean arrival to meet the bands, the mux
+takes ``clk`` through a clock buffer of its own from the net of the tree whose arrival,
+plus the mux and the ring tree behind it, comes nearest the mean at the slow corner. In
+scan shift ``test_mode`` selects ``clk`` in every ring clock mux, so ``ring_clk``
+clocks nothing and the tester may hold it low. Only the timing views need the shift
+clock on ``ring_clk``, because the band's view relates its ring registers to that pin.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's registers see ``clk`` about 4.6 ns after the ``clk`` pin at ss. The chip's
+tree must reach the pin that much ahead of the block, and the chip's derate for on-chip
+variation applies to the whole length. At 5% each way, as in the block's own
+constraints, 4.6 ns costs 0.46 ns between early and late paths.
+
+The band side sets the arrival. It is the top's trunk to the band clock pins plus the
+band's own insertion to its port registers. The top's own tree is shorter and is
+delayed to meet them. The table gives the parts in ns from the release 1.1 run. Arrivals
+at the pins and registers are those of ``make top-clock-report``, the band insertion is
+the one its views state, and the stage delays were measured with OpenSTA on the same
+databases and sign-off extraction, one corner a session. Every figure is the mean of
+the early and late arrival of the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk`` pin to the band clock pins (trunk)
+     - 2.059 to 2.096
+     - 1.173 to 1.197
+     - 0.782 to 0.798
+   * - band clock pin to its 843 port registers, mean
+     - 2.573
+     - 1.438
+     - 0.961
+   * - band port registers
+     - 4.632 to 4.669
+     - 2.611 to 2.635
+     - 1.743 to 1.758
+   * - ``clk`` pin to the head buffer of the top's tree
+     - 1.547
+     - 0.901
+     - 0.608
+   * - of which the balance stage
+     - 0.850
+     - 0.504
+     - 0.340
+   * - head buffer to the top registers, mean
+     - 3.035
+     - 1.698
+     - 1.119
+   * - top registers (1,604), mean and range
+     - 4.582, 4.200 to 4.832
+     - 2.599, 2.393 to 2.757
+     - 1.727, 1.613 to 1.860
+   * - SRAM ``clk0`` pins, after the top's mean
+     - 0.016 to 0.165
+     - 0.019 to 0.102
+     - 0.036 to 0.093
+
+What sets each part, at ss:
+
+* The trunk is five clkbuf_16 stages. A buffer at the port feeds a head buffer, which
+  drives 1.1 mm of met3 to a buffer between bands 1 and 2. That one feeds a buffer
+  between each pair of bands, and each of those a tap under two band pins. Every band
+  sees the same stages, so the four pins lie within 0.04 ns. The stages take 0.33 ns
+  (with the SDC's buf_2 driver at the port), 0.39, 0.54, 0.42 to 0.44 and 0.38 to 0.39
+  ns. A clkbuf_16 that drives one buffer input takes 0.23 ns, so about 1.2 ns is the
+  stages themselves. The other 0.8 ns comes from their loads and the slower edges these
+  leave, with 0.17 to 0.18 pF of wire on the two long segments and 0.108 pF at each band
+  pin. The wire resistance accounts for about 0.04 ns (estimated as half of R times C of
+  each segment in the extraction).
+* The band's insertion is set by its 30 clock gates. The stock tree builder, with
+  clkbuf_16 throughout, clocks the gates at 1.53 ns mean (0.66 to 1.85 ns) through two
+  to six levels, and two or three levels behind each gate reach the registers. The
+  ungated registers are balanced to those branches by three delay buffers (0.79 ns)
+  ahead of a five-level tree of 1.78 ns. Of the 2.573 ns, 1.77 ns are tree levels, 0.68
+  ns delay buffers and 0.11 ns clock gates, averaged over all port registers. The steps
+  after the tree move branches towards the mean and do not shorten it, and the builder
+  options tried on the band made its skew worse (band clock tree record).
+* The top's own tree comes from the same builder and has the same shape, 6 to 11 levels
+  behind its head buffer. Of its 3.035 ns, 2.36 ns are tree levels, 0.31 ns clock gates
+  and 0.37 ns delay buffers, averaged over the registers. Its ungated branch waits for
+  the gated ones behind six delay buffers (1.44 ns). When the tree was built, the band
+  port registers lay 0.85 ns behind the top registers, so the trunk step put a
+  clkdlybuf4s50_1 between the port buffer and the top's head buffer. That stage delays
+  every top register and SRAM pin. Without it the top registers would arrive near 3.7 ns
+  (2.1 ns at tt and 1.4 ns at ff), an estimate from the table. The balance is aimed at
+  ss, and at tt and ff the band port registers land 0.01 to 0.04 ns after the top's
+  mean.
+* Each SRAM clock pin has a clkbuf_8 beside it, fed from the input net of the nearest
+  ungated leaf buffer. ``u_sram0`` and ``u_sram2`` sit 0.02 ns after the top's mean. The leaves
+  of ``u_sram1`` and ``u_sram3`` lie 433 um away, and those pins sit 0.165 ns after it.
+
+Nothing in the design has to change for this arrival. To cut it, we would try these in
+order:
+
+#. Shorten the band side by up to 0.85 ns at ss. All of that comes off the arrival,
+   because the trunk step then picks a shorter balance stage for the top, or none. The
+   band's three delay buffers (0.79 ns) only wait for its gated branches, so fewer
+   levels ahead of the gates, or flatter trees behind them, would let them go. With the
+   gated branches as short as the ungated tree, the insertion would fall towards 1.8 ns
+   and the arrival towards the top's own 3.7 ns. Whether the gated branches can be cut
+   that far has not been tried.
+#. On the trunk, met5 alone would gain little, because the resistance costs about 0.04
+   ns. Stronger drivers (two clkbuf_16 in parallel on the long segments) or fewer stages
+   would work on the 0.8 ns of load. We have no estimate for them.
+#. Below about 3.7 ns the top's tree must shrink too. A shallower tree with stronger
+   buffers and fewer levels ahead of the gates, or a mesh or H-tree over the top region
+   and the bands, would be tried, with the top then balanced to the shorter band
+   insertion by the same trunk step.
 
 Port budgets
 ------------

@@ -45,6 +45,9 @@ set top_layer_of(evb_band) met4
 set band_scan_chains 2
 set top_scan_chains 4
 set south_channel_usable 0.75
+set spare_reach 250.0
+set spare_group_cells 13
+set spare_share_range {1.0 2.0}
 
 # SETTINGS
 # Plain make assignments and includes, later files overriding earlier ones, $(NAME)
@@ -794,6 +797,7 @@ proc check_band {} {
   # UTILIZATION
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set cell_area 0.0
+  set spare_area 0.0
   set macros {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -804,9 +808,15 @@ proc check_band {} {
     if {[$master isFiller]} {
       continue
     }
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
   set utilization [expr {100.0 * $cell_area / $core_area}]
+  set with_spares [expr {100.0 * ($cell_area + $spare_area) / $core_area}]
 
   # A database without clock tree buffers is a placed one
   set stage placed
@@ -828,8 +838,8 @@ proc check_band {} {
   if {$planned ne "none"} {
     set ok [expr {$ok && [string is double -strict $planned] && [near $planned $::band_utilization_target 0.001]}]
   }
-  report $ok "band utilization" [format "%.2f%% of %.0f um2 (cells with taps), %s database, CORE_UTILIZATION %s, target %.0f%% within %.0f" \
-    $utilization $core_area $stage $planned $target $tolerance]
+  report $ok "band utilization" [format "%.2f%% of %.0f um2 (cells with taps, spares apart), %.2f%% with spares, %s database, CORE_UTILIZATION %s, target %.0f%% within %.0f" \
+    $utilization $core_area $with_spares $stage $planned $target $tolerance]
 
   # KEEP-OUTS
   set bare {}
@@ -938,9 +948,87 @@ proc check_band {} {
     "$complete of $chains complete[expr {[llength $broken] ? ", broken: [lrange $broken 0 4]" : ""}]"
 }
 
+# SPARE CELLS
+# Every group complete, its inputs on its own tie nets, no output used, and every logic
+# register within the weakest spare output's reach of a group
+proc check_spares {} {
+  set block [ord::get_db_block]
+  set groups {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isFiller] && ![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+      incr cells
+    }
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> prefix]} {
+      dict lappend groups $prefix $inst
+    }
+  }
+  set faults {}
+  set centres {}
+  set spare_cells 0
+  dict for {prefix members} $groups {
+    incr spare_cells [llength $members]
+    if {[llength $members] != $::spare_group_cells} {
+      lappend faults "$prefix has [llength $members] cells"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match ${prefix}_low_* [$net getName]])} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] not on its group's tie"
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match ${prefix}_tie_* [$inst getName]]} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+      }
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set farthest 0
+  set far_register ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > $farthest} {
+      set farthest [expr {$nearest eq "" ? 1e12 : $nearest}]
+      set far_register [$inst getName]
+    }
+  }
+  set pitch [number_setting EVB_SPARE_PITCH]
+  set share [expr {$cells ? 100.0 * $spare_cells / $cells : 0}]
+  lassign $::spare_share_range low high
+  set ok [expr {[dict size $groups] > 0 && ![llength $faults] && [um $farthest] <= $::spare_reach
+    && $pitch <= $::spare_reach && $share >= $low && $share <= $high}]
+  report $ok "spare cells" [format "%d groups, %d cells (%.2f%%, planned %.1f to %.1f%%), pitch %s um, farthest register %.0f um from a group (%s), reach %.0f um%s" \
+    [dict size $groups] $spare_cells $share $low $high $pitch [um $farthest] $far_register $::spare_reach \
+    [expr {[llength $faults] ? ", faults: [lrange $faults 0 4]" : ""}]]
+}
+
 if {$level eq "evb_top"} {
   check_top
 } else {
   check_band
 }
+check_spares
 finish

@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=${FOUR_STATE_OUT:-build/own/four_state}
+design=${FOUR_STATE_DESIGN:-design.json}
 extra=${FOUR_STATE_EXTRA:-}
 limit=${FOUR_STATE_TIMEOUT:-120}
 kit=${PDK_ROOT:-}/sky130A/libs.ref
@@ -32,15 +33,15 @@ for tool in iverilog vvp python3; do
   command -v $tool >/dev/null || fail "inputs: $tool is missing"
 done
 [ $failed -eq 0 ] || finish
-if ! rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2>"$out/design.log"); then
-  fail "inputs: design.json not read: $(head -n 1 "$out/design.log")"
+if ! rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design" 2>"$out/design.log"); then
+  fail "inputs: $design not read: $(head -n 1 "$out/design.log")"
   finish
 fi
 for path in $rtl "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" $extra; do
   [ -s "$path" ] || fail "inputs: $path is missing"
 done
 [ $failed -eq 0 ] || finish
-echo "PASS inputs: $(wc -w <<<"$rtl") RTL files of design.json${extra:+, with $extra}"
+echo "PASS inputs: $(wc -w <<<"$rtl") RTL files of $design${extra:+, with $extra}"
 
 # MODELS
 # Icarus takes the SRAM model's mem[...] in a $display ahead of its declaration for a

@@ -44,6 +44,8 @@ signoff_step() {
   step model_test python3 tests/test_model.py
   signoff_step band_function signoff/evb_band.toml --only lock,design,bench,coverage,mutants
   signoff_step top_function signoff/evb_top.toml --only lock,design,bench,coverage,mutants
+  step eco1_sources make eco1-sources
+  signoff_step eco1_function signoff/evb_top_eco1.toml --only lock,design,bench
 ) &
 function_jobs=$!
 
@@ -64,7 +66,7 @@ wait $function_jobs
 
 # COUNT
 # Every step named above must have left a verdict, so a step that died unseen fails.
-expected="model_test band_function top_function band_place band_floorplan band_early top_place top_floorplan top_early floorplan_bad_inputs"
+expected="model_test band_function top_function eco1_sources eco1_function band_place band_floorplan band_early top_place top_floorplan top_early floorplan_bad_inputs"
 passed=0
 failed=0
 failures=()

@@ -58,6 +58,13 @@ export PLACE_DENSITY = 0.52
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.60
 export POST_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/placed_report.tcl
 
+# SPARE CELLS
+# Budget-bound: 32 squares of 130 um hold the band's registers, so 416 spare cells (1.3% of
+# the placed band). The weakest spare output allows 250 um (specification, floorplan).
+export PRE_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/spare_cells.tcl
+export EVB_SPARE_PITCH = 130
+export EVB_SPARE_REACH = 250
+
 # CLOCK TREE, ROUTING AND FINISHING
 # Kept apart, so that a change there does not rerun synthesis and placement.
 include $(EVB_BAND_FLOW)/after_place.mk

@@ -102,6 +102,13 @@ export PRE_GLOBAL_PLACE_TCL = $(EVB_TOP_FLOW)/port_buffers.tcl
 export POST_RESIZE_TCL = $(EVB_TOP_FLOW)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/placed_report.tcl
 
+# SPARE CELLS
+# Reach-bound: squares of 250 um, the reach of the weakest spare output, hold the top's
+# registers in 16 groups, 208 cells or 1.6% of the placed top (specification, floorplan).
+export PRE_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/spare_cells.tcl
+export EVB_SPARE_PITCH = 250
+export EVB_SPARE_REACH = 250
+
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5

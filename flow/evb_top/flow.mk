@@ -118,7 +118,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(EVB_ROOT)/constraints/evb_top_func.sdc 
   $(TOP_COMMON)/scan_swap.tcl $(addprefix $(TOP_FLOW)/, outline.tcl floorplan.tcl macro_place.tcl io_place.tcl \
   tapcell.tcl pdn.tcl post_pdn.tcl sram_drivers.tcl routing_blockages.tcl)
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_COMMON)/tie_padding.tcl $(TOP_COMMON)/placed_report.tcl \
-  $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/port_buffers.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/place_resize.tcl
+  $(TOP_COMMON)/scan_stitch.tcl $(TOP_COMMON)/port_buffers.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/place_resize.tcl \
+  $(TOP_COMMON)/spare_cells.tcl
 
 TOP_CTS_INPUTS = $(TOP_CTS_CONFIG) $(TOP_COMMON)/post_cts.tcl $(TOP_COMMON)/tie_padding.tcl \
   $(addprefix $(TOP_FLOW)/, cts_prepare.tcl clock_trunk.tcl clock_measure.tcl ring_clock_tap.tcl post_cts.tcl shift_hold.tcl) \

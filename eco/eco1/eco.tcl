@@ -1,0 +1,231 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc register_output {pattern} {
+  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
+  if {[llength $found] != 1} {
+    error "eco1: [llength $found] registers match $pattern"
+  }
+  set inst [[ord::get_db_block] findInst [lindex $found 0]]
+  return [[$inst findITerm Q] getNet]
+}
+
+# Cells and their places, and each net's pins, before the change
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
+# SIGNALS
+# Occupancy bits 7 to 5 of the event buffer, the three row stages, and the write data
+# bit 19 net between the record's row select and the SRAM data register.
+set occupancy5 [register_output {u_buffer/occupancy\[5\]*}]
+set occupancy6 [register_output {u_buffer/occupancy\[6\]*}]
+set occupancy7 [register_output {u_buffer/occupancy\[7\]*}]
+set header_stage [register_output {stage_history\[3\]*}]
+set column_stage [register_output {stage_history\[4\]*}]
+set time_stage [register_output {stage_history\[11\]*}]
+set write_data [$block findNet {write_data\[19\]}]
+if {$write_data eq "NULL"} {
+  error "eco1: no net write_data\[19\]"
+}
+set write_driver [[$write_data getFirstOutput] getInst]
+
+# SPARE GROUPS
+# The nearest group whose cells of the given kinds are all unused
+proc spare_group {x y kinds} {
+  set best ""
+  set groups [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[regexp {^(spare_[0-9]+)_} [$inst getName] -> prefix] ? $prefix : [continue]}
+  }]]
+  foreach prefix $groups {
+    set free 1
+    foreach kind $kinds {
+      set inst [[ord::get_db_block] findInst ${prefix}_$kind]
+      if {$inst eq "NULL"} {
+        set free 0
+        break
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set free 0
+        }
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    lassign [centre [[ord::get_db_block] findInst ${prefix}_[lindex $kinds 0]]] group_x group_y
+    set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $prefix $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "eco1: no free spare group with $kinds"
+  }
+  puts [format "eco1: %s is %.0f um from (%.0f, %.0f) um" [lindex $best 0] [um [lindex $best 1]] [um $x] [um $y]]
+  return [lindex $best 0]
+}
+
+# An input pin leaves its tie net for a signal
+proc wire_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc wire_output {inst pin name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  [$inst findITerm $pin] connect $net
+  $inst setDoNotTouch 0
+  return $net
+}
+
+# NEARLY FULL FLAG
+# Built beside the occupancy register over the whole 8-bit count: bit 7 and either bit 6
+# or bit 5. Equivalence starts from any state, so a form that holds only up to 170 fails.
+set x 0
+set y 0
+foreach net [list $occupancy5 $occupancy6 $occupancy7] {
+  lassign [centre [[$net getFirstOutput] getInst]] register_x register_y
+  incr x [expr {$register_x / 3}]
+  incr y [expr {$register_y / 3}]
+}
+set flag_group [spare_group $x $y {or2 and2 buf4}]
+set flag_or [$block findInst ${flag_group}_or2]
+set flag_and [$block findInst ${flag_group}_and2]
+set flag_buffer [$block findInst ${flag_group}_buf4]
+wire_input $flag_or A $occupancy5
+wire_input $flag_or B $occupancy6
+set upper_bits [wire_output $flag_or X eco1_occupancy_upper]
+wire_input $flag_and A $occupancy7
+wire_input $flag_and B $upper_bits
+set nearly_full [wire_output $flag_and X eco1_nearly_full]
+wire_input $flag_buffer A $nearly_full
+set nearly_full_buffered [wire_output $flag_buffer X eco1_nearly_full_buffered]
+
+# HEADER ROW SELECT
+# Bit 19 keeps the RTL's priority among the row stages: the time row over the column row
+# over the header row. The flag reaches the data only while the later two are idle.
+lassign [centre $write_driver] x y
+set select_group [spare_group $x $y {mux2 nor2 and2}]
+set later_idle_gate [$block findInst ${select_group}_nor2]
+set header_gate [$block findInst ${select_group}_and2]
+set data_mux [$block findInst ${select_group}_mux2]
+wire_input $later_idle_gate A $column_stage
+wire_input $later_idle_gate B $time_stage
+set later_idle [wire_output $later_idle_gate Y eco1_later_rows_idle]
+wire_input $header_gate A $header_stage
+wire_input $header_gate B $later_idle
+set header_select [wire_output $header_gate X eco1_header_select]
+
+# The mux takes over every load of the write data net
+set loads [lmap iterm [$write_data getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set flagged_data [odb::dbNet_create $block eco1_write_data_19]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $flagged_data
+}
+wire_input $data_mux A0 $write_data
+wire_input $data_mux A1 $nearly_full_buffered
+wire_input $data_mux S $header_select
+[$data_mux findITerm X] connect $flagged_data
+$data_mux setDoNotTouch 0
+
+# NO BASE CHANGE
+# Every cell must keep its master and place. The spares' tie nets only lose pins.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} {
+    error "eco1: new cell $name"
+  }
+  if {[dict get $before_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    error "eco1: $name changed its master or place"
+  }
+}
+if {[dict size $before_cells] != [llength [$block getInsts]]} {
+  error "eco1: cells were removed"
+}
+
+# INCREMENTAL ROUTE
+# Only nets whose pins changed lose their wires. The router may still move neighbours,
+# so the ECO'd top is timed again in full by sign-off.
+global_route -start_incremental
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+foreach net [dict values $reroute] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco1: [dict size $reroute] nets to route again: [lsort [dict keys $reroute]]"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas by layer change only, since no diode may be added
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco1_antennas.log
+
+if {[dict size $before_cells] != [llength [$block getInsts]]} {
+  error "eco1: the antenna repair added cells"
+}
+if {![design_is_routed]} {
+  error "eco1: the top has unrouted nets"
+}
+
+# NEW NETS
+estimate_parasitics -placement
+foreach net [list $upper_bits $nearly_full $nearly_full_buffered $later_idle $header_select $flagged_data] {
+  set driver [$net getFirstOutput]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set wire 0
+  set wire_object [$net getWire]
+  if {$wire_object ne "NULL"} {
+    set wire [$wire_object getLength]
+  }
+  puts [format "eco1: net %s from %s, %d loads, %.0f um of wire, slew %.3f ns" [$net getName] \
+    [[$driver getInst] getName] [expr {[llength [$net getITerms]] - 1}] [um $wire] \
+    [get_property $pin slew_max]]
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc

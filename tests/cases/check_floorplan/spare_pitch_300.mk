@@ -1,0 +1,2 @@
+# expect: FAIL spare cells
+export EVB_SPARE_PITCH = 300
