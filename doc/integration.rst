@@ -28,7 +28,7 @@ there lists every file with its level, corner, mode, commit and the run that mad
    * - SPEF per corner of both levels
      - the sign-off runs' extraction
    * - SDCs of both levels and modes
-     - ``constraints/``
+     - written by the timer from the sign-off constraints on the routed layouts
 
 Every Liberty view is written in a session of its own with one corner loaded, so the
 fast view carries the fast clock-to-output. The model writer leaves out timing derates,
@@ -40,10 +40,77 @@ by scripts/band_pin_slews.tcl). Their hold values are taken with a 0.05 ns edge 
 data pin (0.03 ns at tt, 0.02 ns at ff), so that a top that drives a pin harder cannot
 hide a hold miss. ``make handoff-check`` times the top view in a chip-level session with
 the port budgets below and compares each port group with flat timing of the same
-corner. In the release 1.1 run every group agrees within 8 ps.
+corner. On the release 1.1 build every group agrees within 9 ps.
+The check first reads the four handed-over SDCs with nothing but SDC commands defined.
+It fails on a file that sources another file, reads a Tcl or environment variable, calls
+any other command, or has an exception or case analysis without a comment right above
+it. Its flat session then reads the handed-over functional SDC of the top. Flat timing
+chooses its reference register among the band registers too, so that session moves each
+slack by the difference of the two registers' arrivals before it compares the paths of
+flat timing's reports.
 The flat timing reports (``make flat-timing``) give the worst path through every boundary
 for each mode and corner. Their summary and an excerpt of the release 1.1 run are in
 the release 1.1 record in ``runs/``, and the bus plan record gives each hop's slack.
+
+Constraints
+-----------
+
+The flow and sign-off read ``constraints/``, whose files source a Tcl library of the
+sign-off tool and ask it for the port delays' clock arrival, and whose functional files leave
+``scan_en`` free when the flow sets ``EVB_SCAN_EN_FREE``. Neither works outside this
+project, so the hand-off carries SDCs that the timer writes instead. For each level and
+mode, one openroad session reads sign-off's copy of the routed database, its extraction
+at ss, tt and ff, and the constraints as sign-off reads them, and writes them out with
+``write_sdc``. Every value is then a number, every object a port, pin, clock or library
+cell, and no file, variable or procedure of the tool is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - reference registers (release 1.1 build)
+   * - ``evb_top/evb_top_func.sdc``
+     - functional, ``scan_en`` and ``test_mode`` at 0
+     - ``chain_beat[179]$_DFF_P_`` for ``clk``, ``u_ring_top/segment[66]$_DFFE_PP0P_``
+       for ``ring_clk``
+   * - ``evb_top/evb_top_shift.sdc``
+     - scan shift, ``scan_en``, ``test_mode`` and both resets at 1
+     - ``chain_beat[179]$_DFF_P_``
+   * - ``evb_band/evb_band_func.sdc``
+     - functional, ``scan_en`` and ``test_mode`` at 0
+     - ``u_sums/row_sums[12]$_DFF_P_`` for ``clk``,
+       ``u_ring_segment.ring_shift_register[103]$_DFF_PP0_`` for ``ring_clk``
+   * - ``evb_band/evb_band_shift.sdc``
+     - scan shift, ``scan_en`` and ``test_mode`` at 1
+     - ``u_slots/g_slot[0].slot_hit_time[12]$_DFF_P_``
+
+Every port delay counts from the arrival of its clock at the clock pin of one register,
+named by ``-reference_pin``. That arrival is the clock port's edge plus the latency of
+the routed tree to the pin, the late one for ``-max`` and the early one for ``-min``, so
+the clocks must be propagated (the SDCs say so) and the SPEF of the same corner read. The
+register is the one nearest the mean arrival over every register that the clock reaches
+at that level, at all three corners at once. Clock gates are not counted, and at the top
+neither are the bands and SRAMs, which are macros there. Sign-off chooses the register
+again for each corner, so its port slacks can differ from the hand-off's by the
+difference of the two registers' arrivals. The comment above the port delays in each
+file gives the mean and the reference arrival at every corner. For ``clk`` the two lie
+within 11 ps of each other, and for ``ring_clk`` at the top within 164 ps, since its few
+registers spread further.
+
+The functional files hold ``scan_en`` at 0 as sign-off does. The flow's own setting,
+with ``scan_en`` free and its setup paths false, is for hold repair only. The comments of
+``constraints/`` above each exception, case analysis, clock and SRAM derate are written
+above the same commands in the handed-over files, since ``write_sdc`` drops them. Two
+lines are added that sign-off sets in the tool: the units (ns and pF) and on-chip
+variation, which the early and late derates need. Sign-off also times recovery, removal
+and clock-gating checks, which OpenSTA leaves out unless they are enabled.
+
+``make handoff`` reads each written SDC back at every corner, in a session like
+sign-off's, with the port delays moved to sign-off's own reference register of that
+corner. Every setup and hold slack must then equal sign-off's within 0.5 ps. On the
+release 1.1 build all of them do, for both levels and modes (20,058 checks a corner in
+the band's functional mode and 13,407 in the top's).
 
 Placement at the chip level
 ---------------------------
@@ -64,8 +131,9 @@ Timing at the boundary
 ----------------------
 
 * The port budgets are the requirements' (hits 5.0 ns, event port 5.6 ns, ring 20 ns
-  on ``ring_clk``, every other port 5.0 ns), counted from the mean arrival of ``clk``
-  at the block's registers. That arrival lies behind the ``clk`` pin by the insertion
+  on ``ring_clk``, every other port 5.0 ns), counted from the arrival of ``clk`` at the
+  reference register, which lies at the mean arrival over the top's registers (see
+  Constraints). That arrival lies behind the ``clk`` pin by the insertion
   delay below (release 1.1 run, sign-off's extraction, one corner a session; band
   registers are the bands' port registers), so the
   chip's clock tree should reach the ``clk`` pin that much earlier than the front-end

@@ -10,7 +10,8 @@ flat_reports=${CHECK_FLAT_REPORTS:-build/own/flat_timing}
 out=${CHECK_OUT:-build/handoff/check}
 corners=${CHECK_CORNERS:-ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 limit=${CHECK_TIMEOUT:-1800}
-sdc=constraints/evb_top_func.sdc
+sdc=$views/evb_top_func.sdc
+sdcs="$sdc $views/evb_top_shift.sdc $band_views/evb_band_func.sdc $band_views/evb_band_shift.sdc"
 sram_lib=${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 flat_corners="ss_100C_1v60 ff_n40C_1v95"
 
@@ -37,8 +38,9 @@ missing() {
 
 # INPUTS
 command -v sta >/dev/null || missing "sta"
+command -v tclsh >/dev/null || missing "tclsh"
 [ -n "${PDK_ROOT:-}" ] || missing "PDK_ROOT"
-for path in "$top_dir/layout/final.v" "$band_dir/layout/final.v" "$sdc" "$sram_lib"; do
+for path in "$top_dir/layout/final.v" "$band_dir/layout/final.v" $sdcs "$sram_lib"; do
   [ -s "$path" ] || missing "$path"
 done
 for corner in $corners; do
@@ -58,6 +60,19 @@ if [ $failed -ne 0 ]; then
 fi
 echo "PASS inputs: views in $views, flat layout from $top_dir and $band_dir"
 
+# HANDED-OVER SDCS
+# Each must read with SDC commands alone and give a reason for every exception. Its port
+# delays must count from one register a clock, which the flat session then measures.
+references=$out/references.txt
+timeout "$limit" tclsh scripts/handoff_sdc_check.tcl "$references" $sdcs >"$out/sdc.log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL) ' "$out/sdc.log"
+if [ $status -ne 0 ]; then
+  grep -q '^FAIL ' "$out/sdc.log" || echo "FAIL sdc: the check of the SDCs ended with exit $status ($out/sdc.log)"
+  echo "check_top_views: FAIL"
+  exit 1
+fi
+
 # SESSIONS
 # The flat session of a corner comes first, since the chip around the view takes the
 # reference latency from it. At most two sessions run at a time.
@@ -68,7 +83,8 @@ run() {
   if [[ " $flat_corners " == *" $corner "* ]]; then
     paths=$flat_reports/func_$corner
   fi
-  env CHECK_SIDE=$side CHECK_CORNER=$corner CHECK_OUT="$results" CHECK_SDC=$sdc CHECK_SRAM_LIB="$sram_lib" \
+  env CHECK_SIDE=$side CHECK_CORNER=$corner CHECK_OUT="$results" CHECK_SDC="$sdc" CHECK_SRAM_LIB="$sram_lib" \
+    CHECK_REFERENCES="$references" \
     CHECK_TOP_NETLIST="$top_dir/layout/final.v" CHECK_BAND_NETLIST="$band_dir/layout/final.v" \
     CHECK_TOP_SPEF="$top_dir/parasitics/$corner.spef" CHECK_BAND_SPEF="$band_dir/parasitics/$corner.spef" \
     CHECK_VIEW="$views/evb_top_$corner.lib" CHECK_BAND_VIEW="$band_views/evb_band_$corner.lib" \
@@ -136,7 +152,7 @@ for corner in $corners; do
       echo "FAIL $corner flat reference: $(head -n 1 <<<"$wrong")"
       failed=1
     else
-      echo "PASS $corner flat reference: the $paths paths of $flat_reports/func_$corner reproduced"
+      echo "PASS $corner flat reference: the $paths paths of $flat_reports/func_$corner reproduced, from the SDC's reference registers"
     fi
   else
     echo "NOTE $corner flat reference: own session only, since flat timing reports ss and ff"

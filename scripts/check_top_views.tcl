@@ -15,7 +15,7 @@ proc ns {seconds} {
 
 # PORT GROUPS
 # Budgets as in the top's functional constraints: maximum and minimum external delay
-# against the mean register clock arrival, in ns.
+# against the clock arrival at the reference register, in ns.
 set groups {
   hit       input  clk      5.0 0.5 {hit_valid[*] hit_time[*] hit_energy[*]}
   evt_ready input  clk      5.6 0.5 {evt_ready}
@@ -81,6 +81,30 @@ proc set_budgets {groups} {
   }
 }
 
+# The reference register of each clock, as the check of the SDCs read it
+proc reference {clock} {
+  set channel [open $::env(CHECK_REFERENCES)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    if {[lindex $line 0] eq "reference" && [lindex $line 1] eq [file tail $::env(CHECK_SDC)]
+        && [lindex $line 2] eq $clock} {
+      set pin [sta::find_pin [lindex $line 3]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin [lindex $line 3] in the flat layout"
+      }
+      return $pin
+    }
+  }
+  error "no reference register of $clock in $::env(CHECK_REFERENCES)"
+}
+
+proc arrival {pin delay} {
+  sta::worst_slack_cmd max
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $delay]
+  return [$path arrival]
+}
+
 if {$side eq "flat"} {
   # FLAT LAYOUT
   set kit $::env(PDK_ROOT)/sky130A/libs.ref
@@ -93,13 +117,13 @@ if {$side eq "flat"} {
   foreach k {0 1 2 3} {
     read_spef -path u_band$k $::env(CHECK_BAND_SPEF)
   }
-  set ::clock_tree_built 1
-  source $::env(CHECK_SDC)
-  set_propagated_clock [all_clocks]
+  read_sdc $::env(CHECK_SDC)
 
   # FLAT TIMING REPORTS
   # Each path in the reports of flat timing at this corner is timed again here, so that
-  # this session is known to read the layout as flat timing does.
+  # this session is known to read the layout as flat timing does. Flat timing counts the
+  # port delays from a register that it chose in the whole layout, and the hand-off from
+  # one of the top's own, so each slack is moved by the difference of their arrivals.
   if {$::env(CHECK_FLAT_PATHS) ne ""} {
     foreach report {12_inputs.rpt 13_outputs.rpt} {
       set channel [open $::env(CHECK_FLAT_PATHS)/$report]
@@ -108,10 +132,25 @@ if {$side eq "flat"} {
       set start ""
       set end ""
       set delay ""
+      set clock ""
+      set row ""
+      set old_reference ""
+      set direction ""
       foreach line [split $text "\n"] {
-        regexp {^Startpoint: (\S+)} $line -> start
+        if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+          set old_reference ""
+          set direction ""
+        }
         regexp {^Endpoint: (\S+)} $line -> end
         regexp {^Path Type: (max|min)} $line -> delay
+        regexp {port clocked by (\S+)\)} $line -> clock
+        if {[regexp {\s[v^] (\S+) \(\S+\)$} $line -> pin]} {
+          set row $pin
+        } elseif {[regexp {(input|output) external delay$} $line -> direction]} {
+          set old_reference $row
+        } elseif {![regexp {clock (uncertainty|reconvergence pessimism)$} $line]} {
+          set row ""
+        }
         if {![regexp {^\s+(-?[0-9.]+)\s+slack} $line -> reported]} {
           continue
         }
@@ -131,22 +170,32 @@ if {$side eq "flat"} {
           continue
         }
         set path_end [find_timing_paths -from [lindex $objects 0] -to [lindex $objects 1] -path_delay $delay]
-        set found [expr {[llength $path_end] ? [ns [$path_end slack]] : "none"}]
-        record reproduced $report $delay $start $end reported $reported found $found
+        if {![llength $path_end]} {
+          record reproduced $report $delay $start $end reported $reported found none
+          continue
+        }
+        # The path is gone once the arrivals below are searched.
+        set slack [$path_end slack]
+        set shift 0.0
+        if {$old_reference ne ""} {
+          set shift [expr {[arrival [reference $clock] $delay] - [arrival [sta::find_pin $old_reference] $delay]}]
+        }
+        # A later reference lowers an input's setup slack and raises its hold slack, and
+        # the reverse at an output.
+        set sign [expr {($direction eq "input") == ($delay eq "max") ? 1 : -1}]
+        set found [ns [expr {$slack + $sign * $shift}]]
+        record reproduced $report $delay $start $end reported $reported found $found shift [ns $shift]
       }
     }
   }
 
   # REFERENCE LATENCY
-  # The budgets count from the clock arrival at the register that the constraints chose
-  # (late arrival for maximum delays, early for minimum).
-  sta::worst_slack_cmd max
-  foreach {key pin} [array get ::clock_arrival::chosen] {
-    set clock [lindex [split $key ,] 0]
-    set vertex [lindex [$pin vertices] 0]
+  # The budgets count from the clock arrival at the register that the hand-off's SDC
+  # names (late arrival for maximum delays, early for minimum).
+  foreach clock {clk ring_clk} {
+    set pin [reference $clock]
     foreach delay {max min} {
-      set path [sta::vertex_worst_arrival_path_rf $vertex rise $delay]
-      record latency $clock $delay [ns [$path arrival]] [get_full_name $pin]
+      record latency $clock $delay [ns [arrival $pin $delay]] [get_full_name $pin]
     }
   }
 } elseif {$side eq "bands"} {
@@ -160,17 +209,15 @@ if {$side eq "flat"} {
   read_verilog $::env(CHECK_TOP_NETLIST)
   link_design evb_top
   read_spef $::env(CHECK_TOP_SPEF)
-  set ::clock_tree_built 1
   foreach command {set_input_delay set_output_delay} {
     rename $command check_$command
     proc $command {args} {}
   }
-  source $::env(CHECK_SDC)
+  read_sdc $::env(CHECK_SDC)
   foreach command {set_input_delay set_output_delay} {
     rename $command {}
     rename check_$command $command
   }
-  set_propagated_clock [all_clocks]
   set_budgets $groups
 } else {
   # CHIP AROUND THE VIEW

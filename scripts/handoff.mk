@@ -28,14 +28,30 @@ HANDOFF_CHECK = env CHECK_VIEWS=$(HANDOFF_OUT)/evb_top CHECK_BAND_VIEWS=$(HANDOF
 handoff-check:
 	$(HANDOFF_CHECK) CHECK_OUT=$(HANDOFF_OUT)/check bash scripts/check_top_views.sh
 
-# BAD INPUT
+# BAD INPUTS
 # The fast view is written with all three corners loaded in one session, so it carries
-# the slow clock-to-output. The check must fail on the event outputs.
+# the slow clock-to-output. The check must fail on the event outputs. In the second case
+# the handed-over functional SDC sources another file, which the check must refuse.
 HANDOFF_CASE_OUT := $(HANDOFF_OUT)/cases
-HANDOFF_CASE_LINE := FAIL ff_n40C_1v95 event outputs
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Case name, views folder, corners and the line that the check must print
+define handoff_case
+@log=$(HANDOFF_CASE_OUT)/$(1)_check.log; \
+	if $(HANDOFF_CHECK) CHECK_VIEWS=$(2) CHECK_CORNERS="$(3)" \
+	    CHECK_OUT=$(HANDOFF_CASE_OUT)/$(1)_check bash scripts/check_top_views.sh >$$log 2>&1; then \
+	  echo "FAIL $(1): the check passed on a bad input ($$log)"; exit 1; \
+	elif ! grep -Eq '^$(4)' $$log; then \
+	  echo "FAIL $(1): no line '$(4)' in $$log"; exit 1; \
+	else \
+	  echo "PASS $(1): $$(grep -Em1 '^$(4)' $$log)"; \
+	fi
+endef
 
 handoff-check-test:
-	@rm -rf $(HANDOFF_CASE_OUT) && mkdir -p $(HANDOFF_CASE_OUT)/three_corners
+	@rm -rf $(HANDOFF_CASE_OUT) && mkdir -p $(HANDOFF_CASE_OUT)/three_corners $(HANDOFF_CASE_OUT)/sourced
+	@cp $(HANDOFF_OUT)/evb_top/evb_top_func.sdc $(HANDOFF_OUT)/evb_top/evb_top_shift.sdc $(HANDOFF_CASE_OUT)/three_corners/ \
+	  || { echo "FAIL cases: no handed-over SDCs in $(HANDOFF_OUT)/evb_top"; exit 1; }
 	@env HANDOFF_OUT=$(HANDOFF_CASE_OUT)/three_corners HANDOFF_CELL_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
 	  HANDOFF_BAND_VIEWS=$(HANDOFF_BAND_VIEWS) HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
 	  HANDOFF_TOP_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_TOP_SPEFS=$(HANDOFF_TOP_SIGNOFF)/parasitics \
@@ -43,12 +59,11 @@ handoff-check-test:
 	  timeout 1800 openroad -no_init -exit -threads 3 tests/cases/top_views/three_corners.tcl \
 	  >$(HANDOFF_CASE_OUT)/three_corners.log 2>&1 \
 	  || { echo "FAIL three-corners: no bad view written ($(HANDOFF_CASE_OUT)/three_corners.log)"; exit 1; }
-	@log=$(HANDOFF_CASE_OUT)/three_corners_check.log; \
-	if $(HANDOFF_CHECK) CHECK_VIEWS=$(HANDOFF_CASE_OUT)/three_corners CHECK_CORNERS=ff_n40C_1v95 \
-	    CHECK_OUT=$(HANDOFF_CASE_OUT)/three_corners_check bash scripts/check_top_views.sh >$$log 2>&1; then \
-	  echo "FAIL three-corners: the check passed on a bad input ($$log)"; exit 1; \
-	elif ! grep -q '^$(HANDOFF_CASE_LINE)' $$log; then \
-	  echo "FAIL three-corners: no line '$(HANDOFF_CASE_LINE)' in $$log"; exit 1; \
-	else \
-	  echo "PASS three-corners: $$(grep -m1 '^$(HANDOFF_CASE_LINE)' $$log)"; \
-	fi
+	$(call handoff_case,three-corners,$(HANDOFF_CASE_OUT)/three_corners,ff_n40C_1v95,FAIL ff_n40C_1v95 event outputs)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  ln -s $(abspath $(HANDOFF_OUT))/evb_top/evb_top_$$corner.lib $(HANDOFF_CASE_OUT)/sourced/ || exit 1; \
+	done
+	@cp $(HANDOFF_OUT)/evb_top/evb_top_shift.sdc $(HANDOFF_CASE_OUT)/sourced/
+	@sed '/^current_design /a source evb_top_ports.sdc' $(HANDOFF_OUT)/evb_top/evb_top_func.sdc \
+	  >$(HANDOFF_CASE_OUT)/sourced/evb_top_func.sdc
+	$(call handoff_case,sourced-sdc,$(HANDOFF_CASE_OUT)/sourced,$(HANDOFF_CORNERS),FAIL sdc evb_top_func.sdc line [0-9]+: source reads another file)

@@ -27,6 +27,7 @@ stop() {
 
 # INPUTS
 command -v openroad >/dev/null || fail "inputs: openroad is missing"
+command -v tclsh >/dev/null || fail "inputs: tclsh is missing"
 [ -n "${PYTHON_EXE:-}" ] && "$PYTHON_EXE" -c 'import klayout.db' 2>/dev/null \
   || fail "inputs: PYTHON_EXE with the klayout module is missing"
 [ -n "${PDK_ROOT:-}" ] || fail "inputs: PDK_ROOT is not set"
@@ -37,14 +38,19 @@ cell_lef=${FLOW_HOME:-}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 inputs="$top_results/6_final.odb $top_results/6_final.gds $top_results/6_final.v $top_results/1_2_yosys.v
   $band_results/6_final.odb $band_results/6_final.v $band_results/1_2_yosys.v
   $band_views/evb_band.lef $band_views/evb_band.gds $sram_lib $cell_lef
-  $top_signoff/report.json $band_signoff/report.json"
+  $top_signoff/report.json $band_signoff/report.json $top_signoff/layout/final.odb $band_signoff/layout/final.odb"
 for corner in $corners; do
   inputs+=" $top_signoff/parasitics/$corner.spef $band_signoff/parasitics/$corner.spef"
   inputs+=" $band_views/evb_band_$corner.lib $cell_libs/sky130_fd_sc_hd__$corner.lib"
 done
 for level in evb_band evb_top; do
+  signoff_dir=$top_signoff
+  [ $level = evb_band ] && signoff_dir=$band_signoff
   for mode in func shift; do
     inputs+=" $sdc_dir/${level}_$mode.sdc"
+    for corner in $corners; do
+      inputs+=" $signoff_dir/timing/$mode/$corner/sta.tsv"
+    done
   done
 done
 for path in $inputs; do
@@ -75,13 +81,16 @@ same() {
   fi
 }
 
+# The results folder is named after its flow variant (base, or an ECO's).
+top_variant=evb_top/$(basename "$top_results")
+band_variant=evb_band/$(basename "$band_results")
 for name in 6_final.odb 6_final.gds 1_2_yosys.v; do
-  same "$top_signoff/report.json" "/evb_top/base/$name" "$top_results/$name"
+  same "$top_signoff/report.json" "/$top_variant/$name" "$top_results/$name"
 done
 for name in 6_final.odb 1_2_yosys.v; do
-  same "$band_signoff/report.json" "/evb_band/base/$name" "$band_results/$name"
+  same "$band_signoff/report.json" "/$band_variant/$name" "$band_results/$name"
 done
-same "$band_signoff/report.json" "/evb_band/base/6_final.gds" "$band_views/evb_band.gds"
+same "$band_signoff/report.json" "/$band_variant/6_final.gds" "$band_views/evb_band.gds"
 same "$top_signoff/report.json" "band_views/evb_band.gds" "$band_views/evb_band.gds"
 same "$top_signoff/report.json" "band_views/evb_band.lef" "$band_views/evb_band.lef"
 same "$top_signoff/report.json" "band_views/evb_band_slow.lib" "$band_views/evb_band_ss_100C_1v60.lib"
@@ -152,11 +161,93 @@ for corner in $corners; do
   cp "$top_signoff/parasitics/$corner.spef" "$out/evb_top/evb_top_$corner.spef"
   cp "$band_signoff/parasitics/$corner.spef" "$out/evb_band/evb_band_$corner.spef"
 done
+
+# SDCS
+# The timer writes each level's constraints per mode, as sign-off reads them, with every
+# port delay resolved against the built tree of all three corners. Sign-off times its
+# own flat copy of the database, whose names match its parasitics, so the sessions read
+# that copy.
 for level in evb_band evb_top; do
+  signoff_dir=$top_signoff
+  [ $level = evb_band ] && signoff_dir=$band_signoff
   for mode in func shift; do
-    cp "$sdc_dir/${level}_$mode.sdc" "$out/$level/"
+    log=$out/logs/sdc_${level}_$mode.log
+    env HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_CORNERS="$corners" HANDOFF_SDC="$sdc_dir/${level}_$mode.sdc" \
+      HANDOFF_SDC_OUT="$out/$level/${level}_$mode.sdc" HANDOFF_DB="$signoff_dir/layout/final.odb" \
+      HANDOFF_PARASITICS="$signoff_dir/parasitics" HANDOFF_CELL_LIBS="$cell_libs" HANDOFF_BAND_VIEWS="$band_views" \
+      HANDOFF_SRAM_LIB="$sram_lib" \
+      timeout "$limit" openroad -no_init -exit -threads 3 scripts/handoff_sdc.tcl >"$log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || grep -q '^\[ERROR' "$log"; then
+      fail "sdc $level $mode: handoff_sdc.tcl ended with exit $status ($log): $(grep -m1 -E '^(\[ERROR|Error)' "$log")"
+      stop
+    fi
   done
 done
+if ! timeout "$limit" tclsh scripts/handoff_sdc_check.tcl "$out/logs/sdc_references.txt" \
+    "$out"/evb_band/evb_band_{func,shift}.sdc "$out"/evb_top/evb_top_{func,shift}.sdc >"$out/logs/sdc_check.log" 2>&1; then
+  grep '^FAIL ' "$out/logs/sdc_check.log" || echo "FAIL sdc: the check of the SDCs stopped ($out/logs/sdc_check.log)"
+  stop
+fi
+grep '^PASS ' "$out/logs/sdc_check.log"
+
+# SDCS AGAINST SIGN-OFF
+# Each SDC is read back at every corner in a session like sign-off's, with its port
+# delays counted from sign-off's own reference register of that corner. Every setup and
+# hold check must then give sign-off's slack. Two sessions run at a time.
+scratch=$(mktemp -d)
+readback() {
+  local level=$1 mode=$2 corner=$3 signoff_dir=$4
+  local name=${level}_${mode}_$corner
+  env HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_SDC_OUT="$out/$level/${level}_$mode.sdc" \
+    HANDOFF_SIGNOFF_TIMING="$signoff_dir/timing/$mode/$corner" HANDOFF_DB="$signoff_dir/layout/final.odb" \
+    HANDOFF_PARASITICS="$signoff_dir/parasitics" HANDOFF_CELL_LIBS="$cell_libs" HANDOFF_BAND_VIEWS="$band_views" \
+    HANDOFF_SRAM_LIB="$sram_lib" HANDOFF_READBACK="$scratch/$name.txt" \
+    timeout "$limit" openroad -no_init -exit -threads 2 scripts/handoff_sdc_readback.tcl >"$scratch/$name.log" 2>&1
+  echo $? >"$scratch/$name.status"
+}
+
+for level in evb_band evb_top; do
+  signoff_dir=$top_signoff
+  [ $level = evb_band ] && signoff_dir=$band_signoff
+  for mode in func shift; do
+    for corner in $corners; do
+      while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+        wait -n
+      done
+      readback $level $mode $corner "$signoff_dir" &
+    done
+  done
+done
+wait
+
+for level in evb_band evb_top; do
+  for mode in func shift; do
+    line=""
+    checks=""
+    for corner in $corners; do
+      name=${level}_${mode}_$corner
+      result=$scratch/$name.txt
+      status=$(cat "$scratch/$name.status" 2>/dev/null || echo none)
+      if [ "$status" != 0 ] || ! grep -q '^checks ' "$result" 2>/dev/null; then
+        cp "$scratch/$name.log" "$out/logs/readback_$name.log"
+        fail "sdc $level $mode $corner against sign-off: the session ended with exit $status ($out/logs/readback_$name.log)"
+        continue
+      fi
+      echo "$name $(head -n 1 "$result")" >>"$out/logs/sdc_readback.txt"
+      sed -n 's/^difference /  /p' "$result" >>"$out/logs/sdc_readback.txt"
+      read -r _ count _ _ _ differences _ setup _ hold < <(head -n 1 "$result")
+      if [ "$differences" != 0 ]; then
+        fail "sdc $level $mode $corner against sign-off: $differences of $count checks differ, first $(sed -n 's/^difference //p' "$result" | head -n 1)"
+      fi
+      checks=$count
+      line+="${corner%%_*} setup $setup hold $hold, "
+    done
+    [ $failed -eq 0 ] && echo "PASS sdc $level $mode against sign-off: every one of $checks checks at each corner as signed off (${line%, } ns)"
+  done
+done
+rm -rf "$scratch"
+[ $failed -eq 0 ] || stop
 
 # TOP VIEWS
 # One openroad session a corner for each step: the drivers' slews at the inputs, the
@@ -247,7 +338,7 @@ for corner in $corners; do
   row "evb_top/evb_top_$corner.spef" evb_top SPEF "$corner" - "$top_signoff_run"
 done
 for mode in func shift; do
-  row "evb_top/evb_top_$mode.sdc" evb_top SDC - "$mode" "read by $top_signoff_run"
+  row "evb_top/evb_top_$mode.sdc" evb_top "SDC written by the timer" - "$mode" "on the layout and parasitics of $top_signoff_run"
 done
 row evb_band/evb_band.gds evb_band GDS - - "$band_run"
 row evb_band/evb_band.lef evb_band "LEF abstract" - - "$band_run"
@@ -260,13 +351,20 @@ for corner in $corners; do
   row "evb_band/evb_band_$corner.spef" evb_band SPEF "$corner" - "$band_signoff_run"
 done
 for mode in func shift; do
-  row "evb_band/evb_band_$mode.sdc" evb_band SDC - "$mode" "read by $band_signoff_run"
+  row "evb_band/evb_band_$mode.sdc" evb_band "SDC written by the timer" - "$mode" "on the layout and parasitics of $band_signoff_run"
 done
 for path in "$out"/logs/*; do
   name=$(basename "$path")
   kind=log
+  level=evb_top
+  run=$top_run
   [[ $name == port_slews_*.tcl ]] && kind="input slews of the Liberty views"
-  row "logs/$name" evb_top "$kind" - - "$top_run"
+  [[ $name == sdc_references.txt ]] && kind="reference registers of the SDCs"
+  if [[ $name == sdc_evb_band_* ]]; then
+    level=evb_band
+    run=$band_run
+  fi
+  row "logs/$name" $level "$kind" - - "$run"
 done
 
 listed=$(($(wc -l <"$manifest") - 1))
