@@ -3,7 +3,8 @@ Whetstone-EVB design review
 
 The plan was reviewed against the requirements by working concrete cases through
 it. Rows R1 to R9 come from the first round on the first plan, and rows S1 to S6
-from a second reading of the plan. Each row gives the failing case, its severity,
+from a second reading of the plan. Rows H1 and H2 come from reading the release 1.1
+hand-off, and rows E1 to E5 from the review of the plan for spare cells and ECO 1. Each row gives the failing case, its severity,
 the fix that went into the specification and the bench run or flow run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -91,3 +92,38 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - A two-sided check, from -N to +N ticks around the reference.
      - ``bands`` (a hit 6 ticks before the reference, limits at N and N + 1); the model's directed test of the same case
+   * - H1
+     - The hand-off SDCs were the flow's own. Each sourced the sign-off tool's Tcl library from its install path and called its mean-arrival procedure, and the functional files branched on a flow environment variable, so a chip team could not read them.
+     - high
+     - The hand-off carries one SDC per level and mode written by ``write_sdc`` from a session on the routed database and the sign-off SDC, with port delays from a named reference register, plain numbers and every exception's reason. The integration notes say what the port delays count from.
+     - ``make handoff`` (standalone check and read-back against sign-off's slack), ``make handoff-check`` on the handed-over SDCs, and ``make handoff-check-test`` with an SDC that sources a file
+   * - H2
+     - The clock reaches the block's registers 4.58 ns after the ``clk`` pin at ss, which the chip's tree must run ahead of, with its derate on the whole length.
+     - low
+     - No change in the design. The specification's clocking section breaks the arrival down into the top's trunk and the band's insertion, says what sets each and what a later job would try to cut it.
+     - ``make top-clock-report`` on the release run
+   * - E1
+     - The flag was defined at the cycle that writes the first row (L+18), but occupancy already counts the event at L+17, while gates on the write data sample L+17. With 159 events held, the definition gave 1 and the gates 0.
+     - high
+     - The flag is taken from the occupancy count without the record's own event, in the cycle in which the first row is formatted. 159 gives 0, 160 gives 1, and at 170 the event is dropped with no record.
+     - ``backpressure`` in the patched bench, which fills the buffer across 160 and drains it, checking the flag at 159, 160 and on the drain, on the patched RTL and on the ECO netlist (gate simulation of ``evb_top_eco1``)
+   * - E2
+     - Equivalence starts from any matching state. A reduced compare on bits 7 and 5 gives 0 at occupancy 192 where ``>= 160`` gives 1, and an OR into bit 19 ignores the row-stage priority.
+     - high
+     - The RTL patch compares all 8 bits, and the ECO builds bit 7 and either bit 6 or bit 5, selected only while the column and time rows are idle.
+     - equivalence of ``evb_top_eco1`` against the synthesized patched copy
+   * - E3
+     - The record layout was only in the specification, and "the buffer holds" could mean the SRAM occupancy or the 171 events that can wait.
+     - medium
+     - The interface gives the record layout on ``evt_data``, defines bit 19 on the occupancy of status bits 34 to 27, and lists 159, 160 and 170 events held among the requests that meet.
+     - the interface's record section, read against the ``backpressure`` run of E1
+   * - E4
+     - A bound on rerouted nets taken from the touched nets cannot hold, because the incremental router also moves neighbours and clock trunks.
+     - medium
+     - ``nets_rerouted`` is recorded without a bound, and the ECO'd top is timed again in full at every corner and mode.
+     - ``evb_top_eco1`` sign-off, flat timing on the ECO'd top
+   * - E5
+     - Spares beside the write-data register lie about 650 um from the occupancy and row-stage registers, over 100 fF per net at ss against the 0.099 to 0.115 pF limits of x1 cells that already drive their fanout.
+     - medium
+     - The spare spacing comes from the weakest spare output's capacitance and the slew limit. The flag is built in the group nearest the occupancy register, and one net from that group's buf_4 runs to a spare mux beside the write data bit.
+     - electrical checks of ``evb_top_eco1`` at ss, and the ECO run record with each new net's load and slew

@@ -164,6 +164,80 @@ reset, and port 1 of every macro is disabled.
    * - latency bound: from port cycle ``L + 1`` to the first-row write (``L`` the window's last port cycle)
      - 17 cycles, limit 20
 
+Event record
+~~~~~~~~~~~~
+
+The event buffer stores a record as three 128-bit rows, and the port sends it as
+nine words. Word ``w`` on ``evt_data`` is bits ``32(w mod 4) + 31`` to
+``32(w mod 4)`` of row ``floor(w / 4)``, and word 0 leaves first. Row 2 gives only
+word 8. The row sums cross word boundaries, and a sum split that way has its low
+bits in the earlier word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - bits
+     - field
+   * - 0
+     - 9 to 0
+     - sequence number
+   * - 0
+     - 16 to 10
+     - hit count (1 to 64)
+   * - 0
+     - 17
+     - drop flag: events were dropped since the previous record
+   * - 0
+     - 18
+     - isolation reject was set for the event's hits
+   * - 0
+     - 19
+     - buffer nearly full
+   * - 0
+     - 23 to 20
+     - zero
+   * - 0
+     - ``13r + 36`` to ``13r + 24``
+     - row sum of tile row ``r`` (0 to 7)
+   * - 1
+     - ``13c + 12`` to ``13c``
+     - column sum of column ``c`` (0 to 7)
+   * - 1
+     - 119 to 104
+     - total energy
+   * - 1
+     - 127 to 120
+     - zero
+   * - 2
+     - 17 to 0
+     - event time
+   * - 2
+     - 23 to 18
+     - first pixel (tile number of the earliest candidate)
+   * - 2
+     - 26 to 24
+     - candidates used
+   * - 2
+     - 31 to 27
+     - zero
+
+Bit 19 is set when the buffer holds 160 events or more in the event's head
+stage, port cycle ``L + 17``, at whose end row 0 is formatted. The count is the
+occupancy that status bits 34 to 27 report, compared over all 8 bits. It does not
+yet include the event itself, because it rises at the edge that ends the head
+stage. A flagged record therefore takes one of the last 10 of the 170 places.
+
+We can follow the occupancy from the ports alone, cycle by cycle:
+
+* It rises at the end of the head stage of every written event and falls at the
+  end of the cycle in which the event's last row is read.
+* Port 0 writes an event's rows in its head stage and 1 and 8 cycles after it.
+* A row is read in the first cycle in which port 0 has no write, the last row of
+  its event has been written, and fewer than 3 rows are committed to the readout.
+* A row is committed from its read until its last word (word 3, 7 or 8) is loaded
+  into the output register, one cycle before that word stands on ``evt_data``.
+
 Band ports
 ----------
 
@@ -396,8 +470,14 @@ Requests that meet
      - held off until the ring works again
    * - SRAM read against write on port 0
      - the write goes ahead; the read waits for the next cycle without a write
-   * - event arrives with a full buffer (170 events)
-     - the whole event is dropped, the sequence number still rises, the drop counter rises, and the next written record has the drop flag. With the record held in the readout, 171 events wait before the first drop while ``evt_ready`` is low
+   * - head stage with 159 events held
+     - the record is written with bit 19 clear
+   * - head stage with 160 events held
+     - the record is written with bit 19 set
+   * - head stage with 170 events held (full buffer)
+     - the whole event is dropped and no record is written. The sequence number still rises, the drop counter rises, and the next written record has the drop flag. With the record held in the readout, 171 events wait before the first drop while ``evt_ready`` is low
+   * - an event's last row read in the cycle before another event's head stage
+     - the occupancy has already fallen, so the event sees one event fewer (160 held before the read gives bit 19 clear)
    * - event with hit count zero
      - no record, no sequence number, the rejected counter rises
    * - core reset during a record transfer

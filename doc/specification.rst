@@ -289,7 +289,7 @@ Word 0 is sent first. Row 2 carries only word 8, and its other bits are zero.
      - hit count (1 to 64)
    * - 0
      - 23 to 17
-     - flags: bit 17 events were dropped since the previous record, bit 18 isolation reject was set, bits 23 to 19 zero
+     - flags: bit 17 events were dropped since the previous record, bit 18 isolation reject was set, bit 19 buffer nearly full (from ECO 1, zero in the base RTL), bits 23 to 20 zero
    * - 0
      - ``24 + 13r`` upwards, 13 bits
      - row sum of tile row ``r`` (0 to 7)
@@ -321,7 +321,10 @@ Rows 1 and 2 follow at fixed delays.
 The sequence number starts at 0 after a core reset and rises by one for every
 event with a non-zero hit count, written or dropped, so the receiver sees a gap
 where events were dropped. It wraps from 1023 to 0. The isolation reject flag is
-the value that qualified the event's hits.
+the value that qualified the event's hits. The nearly full flag is 1 when the
+occupancy, which does not yet count the record's own event, is 160 or more in the
+cycle in which row 0 is formatted, so the record takes one of the buffer's last 10
+places. The compare covers the whole 8-bit count.
 
 Event buffer
 ~~~~~~~~~~~~
