@@ -57,10 +57,10 @@ signoff:
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "misses: $$(cat $(SIGNOFF_MISSES) | tr '\n' ' ')"; exit 1; fi
 
 # LAYOUT PICTURES
-# Small PNGs for the README and runs/, from each level's latest database.
+# Small PNGs for the README and runs/, from the band's database and the ECO'd top.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl
 BAND_PICTURE_DB ?= build/evb_band/results/sky130hd/evb_band/base/6_final.odb
-TOP_PICTURE_DB ?= build/evb_top/results/sky130hd/evb_top/base/6_final.odb
+TOP_PICTURE_DB ?= build/evb_top/results/sky130hd/evb_top/eco1/6_final.odb
 
 pictures:
 	PICTURE_ODB=$(BAND_PICTURE_DB) PICTURE_PNG=$(BUILD)/band_picture.png $(PICTURE)

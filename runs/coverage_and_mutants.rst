@@ -71,3 +71,43 @@ check each of them. It is not part of the bench.
   apart. The chain never differed.
 
 The twelve bench runs take about 10 s together, against the 40 s that sign-off allows.
+
+ECO 1
+-----
+
+The ECO configuration (``evb_top_eco1``) runs the patched bench on the patched copy of
+the RTL. With ``--only lock,design,bench,coverage,mutants``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     lines 705 of 705, branches 202 of 202
+   PASS  mutants      27 of 30 caught (2 others proved equivalent, 2 set aside), control 20 of 20
+
+The backpressure run fills the buffer to 159 events, reads the status there, refills to
+170 and drains, and prints the flag at each step:
+
+.. code-block:: text
+
+   nearly full flag 0 on event 274 with 159 events held on the fill
+   nearly full flag 1 on event 275 with 160 events held on the fill
+   nearly full flag 0 on event 406 with 159 events held on the drain
+   nearly full flag on 93 records, 38 events dropped with 170 held
+
+The bench was run by hand on two bad copies of the patched RTL. With the compare
+changed to ``> 160`` it fails with ``nearly full flag 0 on event 275 with 160 events
+held on the fill``, and with bits 7 and 6 only it stops after 30 errors. A compare on
+bits 7 and 5 only passes the bench, because it agrees with ``>= 160`` on every count the
+buffer reaches (0 to 170). Only equivalence, which starts from any state, tells it apart
+(192 held gives 0 there).
+
+Survivors of the ECO draw:
+
+- evb_top 11, the same ``!test_mode`` mutant as in the base draw, above.
+- evb_top 14, bit 0 of ``count`` inverted in ``trial - int'(count)`` of the event time
+  divider. The changed entry is used only with a single candidate and a non-zero
+  dividend, and with one candidate the dividend is always 0. The base draw set this
+  mutant aside.
+- evb_top 16, ``occupancy[3]`` stuck at 0 in ``occupancy >= 160``. Bits 4 to 0 never
+  change that compare, which gives the same result for all 256 counts. The prover ran
+  out of its time limit instead of proving it, so it is counted as a survivor.

@@ -949,8 +949,8 @@ proc check_band {} {
 }
 
 # SPARE CELLS
-# Every group complete, its inputs on its own tie nets, no output used, and every logic
-# register within the weakest spare output's reach of a group
+# Every group complete, no input floating, every input of an unused spare on its group's
+# own tie nets, and every logic register within the weakest spare output's reach of a group
 proc check_spares {} {
   set block [ord::get_db_block]
   set groups {}
@@ -967,6 +967,7 @@ proc check_spares {} {
   set faults {}
   set centres {}
   set spare_cells 0
+  set used_spares 0
   dict for {prefix members} $groups {
     incr spare_cells [llength $members]
     if {[llength $members] != $::spare_group_cells} {
@@ -978,16 +979,30 @@ proc check_spares {} {
       set box [$inst getBBox]
       incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[string match ${prefix}_tie_* [$inst getName]]} {
+        continue
+      }
+      set inputs {}
+      set driving 0
       foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
         if {[$iterm getSigType] in {POWER GROUND}} {
           continue
         }
-        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match ${prefix}_low_* [$net getName]])} {
-          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] not on its group's tie"
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        } elseif {[$iterm getNet] ne "NULL"} {
+          set driving 1
         }
-        if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match ${prefix}_tie_* [$inst getName]]} {
-          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+      }
+      if {$driving} {
+        incr used_spares
+      }
+      foreach iterm $inputs {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] floats"
+        } elseif {!$driving && ![string match ${prefix}_low_* [$net getName]]} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] of an unused spare on [$net getName]"
         }
       }
     }
@@ -1020,8 +1035,8 @@ proc check_spares {} {
   lassign $::spare_share_range low high
   set ok [expr {[dict size $groups] > 0 && ![llength $faults] && [um $farthest] <= $::spare_reach
     && $pitch <= $::spare_reach && $share >= $low && $share <= $high}]
-  report $ok "spare cells" [format "%d groups, %d cells (%.2f%%, planned %.1f to %.1f%%), pitch %s um, farthest register %.0f um from a group (%s), reach %.0f um%s" \
-    [dict size $groups] $spare_cells $share $low $high $pitch [um $farthest] $far_register $::spare_reach \
+  report $ok "spare cells" [format "%d groups, %d cells (%.2f%%, planned %.1f to %.1f%%), %d in use, pitch %s um, farthest register %.0f um from a group (%s), reach %.0f um%s" \
+    [dict size $groups] $spare_cells $share $low $high $used_spares $pitch [um $farthest] $far_register $::spare_reach \
     [expr {[llength $faults] ? ", faults: [lrange $faults 0 4]" : ""}]]
 }
 

@@ -1,12 +1,12 @@
 # HAND-OFF
-# Built from the routed databases and the sign-off runs of both levels that make signoff
-# leaves behind. Every input can be pointed elsewhere on the command line.
+# Built from the routed databases and the sign-off runs that make signoff leaves behind,
+# the top from ECO 1. Every input can be pointed elsewhere on the command line.
 HANDOFF_OUT ?= build/handoff
-HANDOFF_TOP_RESULTS ?= build/evb_top/results/sky130hd/evb_top/base
+HANDOFF_TOP_RESULTS ?= build/evb_top/results/sky130hd/evb_top/eco1
 HANDOFF_BAND_RESULTS ?= build/evb_band/results/sky130hd/evb_band/base
 HANDOFF_BAND_VIEWS ?= build/evb_band/views
 HANDOFF_SRAM_LIB ?= build/evb_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-HANDOFF_TOP_SIGNOFF ?= build/signoff/evb_top
+HANDOFF_TOP_SIGNOFF ?= build/signoff/evb_top_eco1
 HANDOFF_BAND_SIGNOFF ?= build/signoff/evb_band
 
 .PHONY: handoff handoff-check handoff-check-test
@@ -19,8 +19,9 @@ handoff:
 
 # TOP VIEWS AGAINST FLAT TIMING
 # The flat sessions read the sign-off runs' layout netlists and parasitics as flat timing
-# does, and time the paths of its reports (make flat-timing) again at ss and ff.
-HANDOFF_FLAT_REPORTS ?= build/own/flat_timing
+# does, and time the paths of its reports on the ECO'd top (make own-checks-eco1) again at
+# ss and ff.
+HANDOFF_FLAT_REPORTS ?= build/own/eco1/flat_timing
 HANDOFF_CHECK = env CHECK_VIEWS=$(HANDOFF_OUT)/evb_top CHECK_BAND_VIEWS=$(HANDOFF_OUT)/evb_band \
   CHECK_TOP_DIR=$(HANDOFF_TOP_SIGNOFF) CHECK_BAND_DIR=$(HANDOFF_BAND_SIGNOFF) \
   CHECK_FLAT_REPORTS=$(HANDOFF_FLAT_REPORTS)

@@ -12,10 +12,16 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc register_output {pattern} {
-  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
+# The register whose name starts with the bus bit, as synthesis wrote it
+proc register_output {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && [[$inst getMaster] isSequential]} {
+      lappend found [$inst getName]
+    }
+  }
   if {[llength $found] != 1} {
-    error "eco1: [llength $found] registers match $pattern"
+    error "eco1: [llength $found] registers start with $prefix"
   }
   set inst [[ord::get_db_block] findInst [lindex $found 0]]
   return [[$inst findITerm Q] getNet]
@@ -40,15 +46,18 @@ foreach net [$block getNets] {
   }
 }
 
+# The global router follows every edit from here on, so that the new nets get guides
+global_route -start_incremental
+
 # SIGNALS
 # Occupancy bits 7 to 5 of the event buffer, the three row stages, and the write data
 # bit 19 net between the record's row select and the SRAM data register.
-set occupancy5 [register_output {u_buffer/occupancy\[5\]*}]
-set occupancy6 [register_output {u_buffer/occupancy\[6\]*}]
-set occupancy7 [register_output {u_buffer/occupancy\[7\]*}]
-set header_stage [register_output {stage_history\[3\]*}]
-set column_stage [register_output {stage_history\[4\]*}]
-set time_stage [register_output {stage_history\[11\]*}]
+set occupancy5 [register_output {u_buffer/occupancy\[5\]$}]
+set occupancy6 [register_output {u_buffer/occupancy\[6\]$}]
+set occupancy7 [register_output {u_buffer/occupancy\[7\]$}]
+set header_stage [register_output {stage_history\[3\]$}]
+set column_stage [register_output {stage_history\[4\]$}]
+set time_stage [register_output {stage_history\[11\]$}]
 set write_data [$block findNet {write_data\[19\]}]
 if {$write_data eq "NULL"} {
   error "eco1: no net write_data\[19\]"
@@ -92,8 +101,10 @@ proc spare_group {x y kinds} {
   return [lindex $best 0]
 }
 
-# An input pin leaves its tie net for a signal
+# An input pin leaves its tie net for a signal. A spare in use is no longer kept out of
+# repair.
 proc wire_input {inst pin net} {
+  $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
   $iterm disconnect
   $iterm connect $net
@@ -102,7 +113,6 @@ proc wire_input {inst pin net} {
 proc wire_output {inst pin name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   [$inst findITerm $pin] connect $net
-  $inst setDoNotTouch 0
   return $net
 }
 
@@ -155,7 +165,6 @@ wire_input $data_mux A0 $write_data
 wire_input $data_mux A1 $nearly_full_buffered
 wire_input $data_mux S $header_select
 [$data_mux findITerm X] connect $flagged_data
-$data_mux setDoNotTouch 0
 
 # NO BASE CHANGE
 # Every cell must keep its master and place. The spares' tie nets only lose pins.
@@ -175,7 +184,6 @@ if {[dict size $before_cells] != [llength [$block getInsts]]} {
 # INCREMENTAL ROUTE
 # Only nets whose pins changed lose their wires. The router may still move neighbours,
 # so the ECO'd top is timed again in full by sign-off.
-global_route -start_incremental
 set reroute {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -196,35 +204,50 @@ puts "eco1: [dict size $reroute] nets to route again: [lsort [dict keys $reroute
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antennas by layer change only, since no diode may be added
+# Antennas on the rerouted nets, by layer change only, since no diode may be added. The
+# base's own antenna findings lie on nets that the ECO does not touch.
+proc antenna_nets {names} {
+  set found {}
+  foreach name $names {
+    if {[check_antennas -net $name]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[llength [set antenna [antenna_nets [dict keys $reroute]]]] && $rounds < 3} {
+  puts "eco1: antenna findings on $antenna"
   repair_antennas -jumper_only
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -droute_end_iter 64 -verbose 1
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco1_antennas.log
+if {[llength $antenna]} {
+  error "eco1: antenna findings remain on $antenna"
+}
 
 if {[dict size $before_cells] != [llength [$block getInsts]]} {
   error "eco1: the antenna repair added cells"
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "eco1: the top has unrouted nets"
 }
 
 # NEW NETS
-estimate_parasitics -placement
+# Pins and the span of each net, for the run record. Loads and slews come from sign-off.
 foreach net [list $upper_bits $nearly_full $nearly_full_buffered $later_idle $header_select $flagged_data] {
-  set driver [$net getFirstOutput]
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  set wire 0
-  set wire_object [$net getWire]
-  if {$wire_object ne "NULL"} {
-    set wire [$wire_object getLength]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
   }
-  puts [format "eco1: net %s from %s, %d loads, %.0f um of wire, slew %.3f ns" [$net getName] \
-    [[$driver getInst] getName] [expr {[llength [$net getITerms]] - 1}] [um $wire] \
-    [get_property $pin slew_max]]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set driver [$net getFirstOutput]
+  puts [format "eco1: net %s from %s/%s, %d loads, %.0f um between its cells" [$net getName] \
+    [[$driver getInst] getName] [[$driver getMTerm] getName] [expr {[llength [$net getITerms]] - 1}] [um $span]]
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [get_pins "[$inst getName]/CLK"]
-  if {"clk" in [get_property [get_property $pin clocks] full_name]} {
+  if {"clk" in [lmap clock [get_property $pin clocks] {get_property $clock full_name}]} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }

@@ -77,7 +77,7 @@ if {[info exists ::env(EVB_ECO_LATE_GATE_LIMIT)]} {
   foreach inst [$block getInsts] {
     if {[regexp {__s?df} [[$inst getMaster] getName]]} {
       set pin [get_pins "[$inst getName]/CLK"]
-      if {"clk" in [get_property [get_property $pin clocks] full_name]} {
+      if {"clk" in [lmap clock [get_property $pin clocks] {get_property $clock full_name}]} {
         lappend arrivals [get_property $pin arrival_max_rise]
       }
     }
@@ -202,13 +202,70 @@ foreach net [dict values $reroute] {
 puts "eco: [llength $changed] new, resized or moved cells ($moved moved that were not changed), [dict size $reroute] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antennas, as the flow's routing stage handles them
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net that the
+# repair never touched, as a register's RESET_B did in the band with or without space
+# around the new cells. The wires of every net on the cells around that pin are then
+# destroyed, and the round is routed again.
+proc route_eco {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    global_route -start_incremental
+    set cleared {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] >= $x2 || [$other_box xMax] <= $x1 || [$other_box yMin] >= $y2 || [$other_box yMax] <= $y1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $cleared} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend cleared [$net getName]
+      }
+    }
+    global_route -end_incremental
+    puts "eco: $pin had no access point, [llength $cleared] nets around it routed again"
+  }
+  error "eco: detailed routing stopped on pin access three times"
+}
+route_eco
+
+# Antennas, as the flow's routing stage handles them. A diode a round left one scan net of
+# the top at a ratio of 917 on met1 after five rounds, so from the third round on the
+# repair changes layers instead.
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {$rounds < 2} {
+    repair_antennas
+  } else {
+    repair_antennas -jumper_only
+  }
+  route_eco
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
