@@ -193,6 +193,21 @@ foreach inst $changed {
     }
   }
 }
+# Nets of pins that stopped an earlier attempt
+set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]}]
+    if {$net eq "NULL"} {
+      error "eco: no net on $pin, named in $access_file"
+    }
+    dict set reroute [$net getName] $net
+  }
+  close $file
+}
 foreach net [dict values $reroute] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -205,66 +220,29 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the
-# repair never touched, as a register's RESET_B did in the band with or without space
-# around the new cells. The wires of every net on the cells around that pin are then
-# destroyed, and the round is routed again.
+# repair never touched, as a register's RESET_B did in the band. Such a pin is written to
+# a file and the stage stops. The next attempt, in a new session (flow.mk), destroys the
+# wires of that pin's net with the others, so that the router reaches the pin afresh.
 proc route_eco {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      set file [open $::env(RESULTS_DIR)/5_4_eco_access.txt a]
+      puts $file $pin
+      close $file
+      puts "eco: $pin has no access point, so the next attempt routes its net again"
     }
-    if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-      error $message
-    }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    set margin [expr {3 * [$block getDbUnitsPerMicron]}]
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $margin}]
-    set y1 [expr {[$box yMin] - $margin}]
-    set x2 [expr {[$box xMax] + $margin}]
-    set y2 [expr {[$box yMax] + $margin}]
-    global_route -start_incremental
-    set cleared {}
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMin] >= $x2 || [$other_box xMax] <= $x1 || [$other_box yMin] >= $y2 || [$other_box yMax] <= $y1} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $cleared} {
-          continue
-        }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        lappend cleared [$net getName]
-      }
-    }
-    global_route -end_incremental
-    puts "eco: $pin had no access point, [llength $cleared] nets around it routed again"
+    error $message
   }
-  error "eco: detailed routing stopped on pin access three times"
 }
 route_eco
 
-# Antennas, as the flow's routing stage handles them. A diode a round left one scan net of
-# the top at a ratio of 917 on met1 after five rounds, so from the third round on the
-# repair changes layers instead.
+# Antennas, as the flow's routing stage handles them
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
-  if {$rounds < 2} {
-    repair_antennas
-  } else {
-    repair_antennas -jumper_only
-  }
+  repair_antennas
   route_eco
   incr rounds
 }

@@ -92,7 +92,8 @@ $(BAND_RESULTS)/5_3_fillcell.odb: $(BAND_RESULTS)/5_1_grt.odb
 
 # ELECTRICAL REPAIR ON THE ROUTED BAND
 # The routed band is extracted in one session and repaired in another (eco.tcl), which
-# writes 5_route.odb for the final stage. Only nets whose pins changed or moved are
+# writes 5_route.odb for the final stage. A repair whose router stops on a pin without an
+# access point runs again, up to three times, with that pin's net routed again too. Only nets whose pins changed or moved are
 # routed again. Clock gates whose registers lie more than 0.2 ns after the mean arrival
 # on the extracted wires take their clock one delay buffer earlier, as in the tree stage.
 BAND_ECO_INPUTS := flow/common/eco.tcl flow/evb_band/after_place.mk $(BAND_SETTINGS)
@@ -102,9 +103,12 @@ $(BAND_STAMPS)/eco.sha: $(BAND_RESULTS)/5_3_fillcell.odb band-stamps
 	$(call band_stamp,$@,$(BAND_RESULTS)/5_3_fillcell.odb $(BAND_ECO_INPUTS))
 
 $(BAND_RESULTS)/5_route.odb: $(BAND_STAMPS)/eco.sha
-	rm -f $(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc
+	rm -f $(BAND_RESULTS)/5_route.odb $(BAND_RESULTS)/5_route.sdc $(BAND_RESULTS)/5_4_eco_access.txt
 	$(BAND_ECO) RUN_LOG_NAME_STEM=5_4_eco_extract EVB_ECO_STEP=extract
-	$(BAND_ECO) RUN_LOG_NAME_STEM=5_4_eco EVB_ECO_STEP=repair
+	for attempt in 1 2 3; do \
+	  $(BAND_ECO) RUN_LOG_NAME_STEM=5_4_eco EVB_ECO_STEP=repair && break; \
+	  test -s $(BAND_RESULTS)/5_4_eco_access.txt && test $$attempt -lt 3 || exit 1; \
+	done
 	! grep -E '^(\[ERROR|Error)' $(BAND_LOGS)/5_4_eco_extract.log $(BAND_LOGS)/5_4_eco.log
 	test -s $(BAND_RESULTS)/5_route.odb
 

@@ -184,9 +184,12 @@ TOP_ECO = $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(EVB_ROOT)/flow/common/eco.tcl EVB_E
 TOP_LOGS := $(TOP_WORK)/logs/sky130hd/evb_top/base
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum $(TOP_STAMPS)/route.done
-	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_access.txt
 	$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_extract EVB_ECO_STEP=extract
-	$(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco EVB_ECO_STEP=repair
+	for attempt in 1 2 3; do \
+	  $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco EVB_ECO_STEP=repair && break; \
+	  test -s $(TOP_RESULTS)/5_4_eco_access.txt && test $$attempt -lt 3 || exit 1; \
+	done
 	! grep -E '^(\[ERROR|Error)' $(TOP_LOGS)/5_4_eco_extract.log $(TOP_LOGS)/5_4_eco.log
 	test -s $(TOP_RESULTS)/5_route.odb
 	touch $@
