@@ -13,7 +13,7 @@ ECO1_LOGS := $(TOP_WORK)/logs/sky130hd/evb_top/eco1
 ECO1_SIGNOFF := $(BUILD)/signoff/evb_top_eco1
 ECO1_MISSES := $(BUILD)/signoff/misses.txt
 
-.PHONY: eco1-sources eco1-synth eco1-route eco1-final signoff-eco1 own-checks-eco1
+.PHONY: eco1-sources eco1-synth eco1-route eco1-final signoff-eco1 own-checks-eco1 eco1-nets
 
 define eco1_stamp
 	@mkdir -p $(ECO1_STAMPS)
@@ -78,3 +78,8 @@ own-checks-eco1:
 	  bash scripts/four_state.sh | tee $(ECO1_OWN)/four_state.txt
 	set -o pipefail; env TARGETS_TOP_DB=$(ECO1_RESULTS)/6_final.odb TARGETS_TOP_SIGNOFF=$(ECO1_SIGNOFF) \
 	  TARGETS_OUT=$(ECO1_OWN)/targets bash scripts/targets.sh | tee $(ECO1_OWN)/targets.txt
+
+# Load and slew of every net that the ECO added, at ss on the sign-off extraction
+eco1-nets:
+	env ECO_SIGNOFF=$(ECO1_SIGNOFF) ECO_BAND_LIB=$(TOP_BAND_VIEW_DIR)/evb_band_slow.lib \
+	  sta -no_init -exit $(ECO1_DIR)/new_nets.tcl | grep -E '^(NET|FAIL)'
