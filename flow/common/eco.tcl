@@ -141,7 +141,8 @@ foreach {port value} $static_ports {
 # extracted loads, which overstates them.
 estimate_parasitics -placement
 read_spef $spef
-repair_timing -setup -setup_margin 0.3 -verbose
+set setup_margin [expr {[info exists ::env(EVB_ECO_SETUP_MARGIN)] ? $::env(EVB_ECO_SETUP_MARGIN) : 0.3}]
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -96,8 +96,12 @@ $(BAND_RESULTS)/5_3_fillcell.odb: $(BAND_RESULTS)/5_1_grt.odb
 # access point runs again, up to three times, with that pin's net routed again too. Only nets whose pins changed or moved are
 # routed again. Clock gates whose registers lie more than 0.2 ns after the mean arrival
 # on the extracted wires take their clock one delay buffer earlier, as in the tree stage.
+# Setup is repaired to 0.45 ns: a long net that the repair adds gets a placement
+# estimate, which read slot gate 0's enable 0.41 ns better than sign-off did (+0.308
+# against -0.102 ns) once a wire buffer had split it.
 BAND_ECO_INPUTS := flow/common/eco.tcl flow/evb_band/after_place.mk $(BAND_SETTINGS)
-BAND_ECO = $(BAND_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) EVB_ECO_LATE_GATE_LIMIT=0.2
+BAND_ECO = $(BAND_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) EVB_ECO_LATE_GATE_LIMIT=0.2 \
+  EVB_ECO_SETUP_MARGIN=0.45
 
 $(BAND_STAMPS)/eco.sha: $(BAND_RESULTS)/5_3_fillcell.odb band-stamps
 	$(call band_stamp,$@,$(BAND_RESULTS)/5_3_fillcell.odb $(BAND_ECO_INPUTS))
