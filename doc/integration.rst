@@ -9,7 +9,10 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views from the routed databases and sign-off runs that
-``make signoff`` leaves, into ``build/handoff/``, which is not committed. A manifest
+``make signoff`` leaves, into ``build/handoff/``, which is not committed. The top is the
+one after ECO 1 (the flow variant ``eco1``, signed off as ``evb_top_eco1``), whose
+netlist carries the nearly full flag. It has the base top's cells in the base top's
+places, so its LEF, pins and outline are those of the base. A manifest
 there lists every file with its level, corner, mode, commit and the run that made it.
 
 .. list-table::

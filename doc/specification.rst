@@ -649,6 +649,11 @@ placed cells:
   there. A register still more than 220 um from every group gets a group of its own,
   which the top needed once, so it gets 17 groups (221 cells, about 1.7%).
 
+The floorplan check holds the spares to 1 to 2.25% of a placed database's cells, because
+the tree and repair add about a tenth to the count after placement. On the early band
+abstract that CI places the top on, the top's registers fill one more square and its
+groups come to 2.0% of the placed cells.
+
 Each group is placed after global placement at the centre of its square's registers,
 in the least used window of 24 um within 40 um of that point, and the detailed
 placement that follows legalizes it with the design. The gates and tie cells are kept

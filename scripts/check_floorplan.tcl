@@ -47,7 +47,9 @@ set top_scan_chains 4
 set south_channel_usable 0.75
 set spare_reach 250.0
 set spare_group_cells 13
-set spare_share_range {1.0 2.0}
+# Spares are planned at 1 to 2% of a level's cells after the tree and repair, which add
+# about a tenth to a placed database, so 2% of the final count is 2.25% of the placed one
+set spare_share_range {1.0 2.25}
 
 # SETTINGS
 # Plain make assignments and includes, later files overriding earlier ones, $(NAME)
@@ -1035,7 +1037,7 @@ proc check_spares {} {
   lassign $::spare_share_range low high
   set ok [expr {[dict size $groups] > 0 && ![llength $faults] && [um $farthest] <= $::spare_reach
     && $pitch <= $::spare_reach && $share >= $low && $share <= $high}]
-  report $ok "spare cells" [format "%d groups, %d cells (%.2f%%, planned %.1f to %.1f%%), %d in use, pitch %s um, farthest register %.0f um from a group (%s), reach %.0f um%s" \
+  report $ok "spare cells" [format "%d groups, %d cells (%.2f%%, planned %g to %g%%), %d in use, pitch %s um, farthest register %.0f um from a group (%s), reach %.0f um%s" \
     [dict size $groups] $spare_cells $share $low $high $used_spares $pitch [um $farthest] $far_register $::spare_reach \
     [expr {[llength $faults] ? ", faults: [lrange $faults 0 4]" : ""}]]
 }
