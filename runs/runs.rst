@@ -429,3 +429,73 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 117,760
      - release_1_1
+   * - band
+     - spare cells, first build: reroute after hold repair over capacity (GRT-0116)
+     - global route
+     - 
+     - 
+     - 
+     - 1 to 2 tracks
+     - 
+     - 
+     - spare_cells
+   * - band
+     - met2 0.15, met4 0.08: repair after routing stopped on a pin without access (DRT-1231)
+     - repair after routing
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - spare_cells
+   * - band
+     - access retry in the same session: most of the band rerouted, 364 violations left, stopped
+     - repair after routing
+     - 
+     - 
+     - 
+     - 0
+     - 364
+     - 
+     - spare_cells
+   * - band
+     - repair reruns with the pin's net routed again: sign-off setup miss on slot gate 0's enable
+     - sign-off
+     - -0.102
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - spare_cells
+   * - band
+     - repair setup margin 0.45: SIGNOFF PASS
+     - sign-off
+     - +0.106
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 264,579 (3,523 in spares)
+     - spare_cells
+   * - top
+     - spare cells on the earlier band views: SIGNOFF FAIL on one antenna finding (chain_beat[85])
+     - sign-off
+     - +0.289
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 119,339
+     - spare_cells
+   * - top
+     - ECO 1 on that top: equiv, frozen, gatesim, goals PASS, 17 nets rerouted; antenna as the base
+     - sign-off
+     - +0.289
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 119,339
+     - eco1

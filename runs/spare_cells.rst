@@ -54,6 +54,18 @@ Faults found on the way
   rerouted most of the band and ended with 364 violations, so that run was stopped. The
   repair now writes the pin to a file and stops, and the flow runs it again in a new
   session, where that pin's net is routed with the others.
+- The band then failed sign-off setup by 0.102 ns at ss on slot gate 0's enable
+  (``presence_east_in[22]`` to ``u_slots/g_slot[0].u_gate.u_gate/GATE``), where the
+  repair's own timing had read +0.308 ns. The repair had split the 390 um enable net with
+  a wire buffer (``wire3388``, clkbuf_4), and the new net to the gate got a placement
+  estimate. The band's repair now keeps 0.45 ns of setup in hand instead of 0.3 ns, and
+  the dev band then passed sign-off:
+
+  .. code-block:: text
+
+     SIGNOFF PASS evb_band: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+     setup +0.106 ns, hold +0.024 ns, 31,799 cells placed, utilization 54.30% (53.60% without spares)
+
 - On the top built on the earlier band views, one scan net (``chain_beat[85]``, side-area
   ratio 917 on met1 against 400 at ``chain_beat[61]/SCD``) kept its antenna finding
   through five rounds of one diode each, and sign-off failed on it. Its met1 runs about
