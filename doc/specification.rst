@@ -927,9 +927,11 @@ Bus plan
      - a port buffer in the strip
      - registered in the band
 
-The bus plan record in runs gives every hop as routed in the release 1.1 run, with its
-longest and mean wire and the worst flat slack of its bits. Two points differ from the
-plan above. Inside the band the chain and presence feedthroughs also use met1 and met4
+The bus plan record in runs gives every hop as routed in the release 1.2 run, with its
+longest and mean wire and the worst flat slack of its bits. The figures in this
+paragraph are from the release 1.1 run, and release 1.2 moved each hop's slack by at
+most 0.214 ns (least setup slack +4.674 ns at ss, least hold slack +0.162 ns at ff).
+Two points differ from the plan above. Inside the band the chain and presence feedthroughs also use met1 and met4
 (longest 588 um from the input pin to the station). In the south channel the router took
 met1 for most of the configuration wire (52 to 81% by hop) instead of met3. The least
 setup slack is on the presence hops (+4.789 ns at ss), and the least hold slack on the

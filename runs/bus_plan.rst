@@ -1,7 +1,7 @@
 Bus plan as routed
 ==================
 
-Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.1 run, on the top and
+Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2 run, on the base top and
 band that it routed, with flat timing of their sign-off netlists and parasitics in the
 functional mode at ss_100C_1v60 and ff_n40C_1v95.
 
@@ -28,8 +28,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.427 ss
-     - +0.524 ff
+     - +7.357 ss
+     - +0.530 ff
    * - result chain
      - band 1 to 2
      - 197
@@ -39,8 +39,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.418 ss
-     - +0.493 ff
+     - +7.352 ss
+     - +0.499 ff
    * - result chain
      - band 2 to 3
      - 197
@@ -50,19 +50,19 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.425 ss
-     - +0.524 ff
+     - +7.352 ss
+     - +0.531 ff
    * - result chain
      - band 3 to top
      - 197
      - top region
-     - met1 26%, met2 21%, met3 47%, met4 5%, met5 1%
-     - 391.1
-     - 136.3
+     - met1 21%, met2 22%, met3 52%, met4 4%, met5 1%
+     - 394.4
+     - 135.7
      - flop
      - none, clock gate enable (1); 1 at the pin (196)
-     - +7.110 ss
-     - +0.191 ff
+     - +7.271 ss
+     - +0.162 ff
    * - presence
      - band 0 to 1
      - 33
@@ -72,8 +72,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.838 ss
-     - +0.305 ff
+     - +4.849 ss
+     - +0.294 ff
    * - presence
      - band 1 to 2
      - 33
@@ -83,8 +83,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.829 ss
-     - +0.274 ff
+     - +4.843 ss
+     - +0.264 ff
    * - presence
      - band 2 to 3
      - 33
@@ -94,8 +94,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.835 ss
-     - +0.305 ff
+     - +4.843 ss
+     - +0.296 ff
    * - presence
      - band 1 to 0
      - 33
@@ -105,8 +105,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.868 ss
-     - +0.389 ff
+     - +4.757 ss
+     - +0.335 ff
    * - presence
      - band 2 to 1
      - 33
@@ -116,8 +116,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.789 ss
-     - +0.388 ff
+     - +4.674 ss
+     - +0.333 ff
    * - presence
      - band 3 to 2
      - 33
@@ -127,8 +127,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.868 ss
-     - +0.388 ff
+     - +4.760 ss
+     - +0.333 ff
    * - adjacency
      - band 0 to 1
      - 8
@@ -138,8 +138,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.830 ss
-     - +0.637 ff
+     - +7.797 ss
+     - +0.645 ff
    * - adjacency
      - band 1 to 2
      - 8
@@ -149,8 +149,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.821 ss
-     - +0.606 ff
+     - +7.791 ss
+     - +0.615 ff
    * - adjacency
      - band 2 to 3
      - 8
@@ -160,8 +160,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.828 ss
-     - +0.637 ff
+     - +7.792 ss
+     - +0.646 ff
    * - adjacency
      - band 1 to 0
      - 8
@@ -171,8 +171,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.285 ss
-     - +0.599 ff
+     - +7.151 ss
+     - +0.624 ff
    * - adjacency
      - band 2 to 1
      - 8
@@ -182,8 +182,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.206 ss
-     - +0.597 ff
+     - +7.068 ss
+     - +0.623 ff
    * - adjacency
      - band 3 to 2
      - 8
@@ -193,63 +193,63 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.285 ss
-     - +0.597 ff
+     - +7.153 ss
+     - +0.622 ff
    * - configuration
      - top to band 0
      - 18
      - south channel
-     - met1 81%, met2 3%, met3 16%, met4 <1%, met5 <1%
-     - 1679.9
-     - 1580.7
+     - met1 81%, met2 3%, met3 16%
+     - 1682.6
+     - 1583.1
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.211 ss
-     - +0.596 ff
+     - +6.997 ss
+     - +0.620 ff
    * - configuration
      - top to band 1
      - 18
      - south channel
-     - met1 75%, met2 3%, met3 22%, met4 <1%, met5 <1%
-     - 1121.4
-     - 1022.8
+     - met1 73%, met2 3%, met3 25%
+     - 1116.5
+     - 1025.5
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.027 ss
-     - +0.384 ff
+     - +7.877 ss
+     - +0.421 ff
    * - configuration
      - top to band 2
      - 18
      - south channel
-     - met1 67%, met2 4%, met3 27%, met4 <1%, met5 1%
-     - 576.1
-     - 475.5
+     - met1 72%, met2 4%, met3 23%
+     - 565.0
+     - 475.3
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.075 ss
-     - +0.175 ff
+     - +7.941 ss
+     - +0.235 ff
    * - configuration
      - top to band 3
      - 18
      - south channel
-     - met1 52%, met2 14%, met3 34%, met4 <1%
-     - 165.4
-     - 106.2
+     - met1 61%, met2 14%, met3 25%
+     - 172.4
+     - 105.1
      - flop (17); logic (1)
      - 1 at the pin
-     - +9.331 ss
-     - +0.145 ff
+     - +9.219 ss
+     - +0.175 ff
    * - ring serial
      - top to band 0
      - 1
      - top region, south channel, channel 1/2
-     - met1 39%, met2 14%, met3 36%, met4 <1%, met5 11%
-     - 4839.7
-     - 4839.7
+     - met1 40%, met2 8%, met3 37%, met4 7%, met5 8%
+     - 4830.4
+     - 4830.4
      - port
      - 144, ring segment
-     - +23.920 ss
-     - +1.607 ff
+     - +23.859 ss
+     - +1.604 ff
    * - ring serial
      - band 0 to 1
      - 1
@@ -259,8 +259,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 435.3
      - flop
      - 144, ring segment
-     - +45.101 ss
-     - +0.930 ff
+     - +45.177 ss
+     - +0.903 ff
    * - ring serial
      - band 1 to 2
      - 1
@@ -270,81 +270,81 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 444.1
      - flop
      - 144, ring segment
-     - +45.217 ss
-     - +0.871 ff
+     - +45.210 ss
+     - +0.873 ff
    * - ring serial
      - band 2 to 3
      - 1
      - south channel
-     - met1 <1%, met2 2%, met3 98%
-     - 433.9
-     - 433.9
+     - met1 18%, met2 8%, met3 74%
+     - 461.4
+     - 461.4
      - flop
      - 144, ring segment
-     - +45.366 ss
-     - +0.835 ff
+     - +45.182 ss
+     - +0.901 ff
    * - ring serial
      - band 3 to top
      - 1
      - top region, south channel
-     - met1 40%, met2 1%, met3 3%, met4 56%
-     - 605.0
-     - 605.0
+     - met1 31%, met2 1%, met3 11%, met4 57%
+     - 603.7
+     - 603.7
      - flop
      - 1 after logic
-     - +45.813 ss
-     - +0.811 ff
+     - +45.789 ss
+     - +0.821 ff
    * - ring controls
      - top to band 0
      - 4
      - south channel
-     - met1 84%, met2 4%, met3 12%
-     - 1995.7
-     - 1981.5
+     - met1 90%, met2 2%, met3 <1%, met4 <1%, met5 7%
+     - 1970.9
+     - 1945.1
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +17.956 ss
-     - +0.683 ff
+     - +17.805 ss
+     - +0.690 ff
    * - ring controls
      - top to band 1
      - 4
      - south channel
-     - met1 79%, met2 5%, met3 16%
-     - 1447.1
-     - 1426.8
+     - met1 86%, met2 2%, met3 1%, met4 <1%, met5 10%
+     - 1434.0
+     - 1397.7
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +18.675 ss
-     - +0.498 ff
+     - +18.538 ss
+     - +0.495 ff
    * - ring controls
      - top to band 2
      - 4
      - south channel
-     - met1 67%, met2 6%, met3 27%
-     - 889.9
-     - 872.6
+     - met1 80%, met2 3%, met3 <1%, met4 <1%, met5 16%
+     - 861.4
+     - 841.5
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.586 ss
-     - +0.215 ff
+     - +19.470 ss
+     - +0.208 ff
    * - ring controls
      - top to band 3
      - 4
      - south channel
      - met1 94%, met2 6%
-     - 330.1
-     - 291.6
+     - 301.7
+     - 284.6
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.606 ss
-     - +0.226 ff
+     - +19.422 ss
+     - +0.246 ff
    * - ring clock
      - top to band 0
      - 1
      - top region, south channel, channel 0/1, channel 2/3, channel 1/2
-     - met1 18%, met2 18%, met3 50%, met4 15%
-     - 6159.3
-     - 6159.3
+     - met1 18%, met2 21%, met3 50%, met4 12%
+     - 6127.3
+     - 6127.3
      - port
      - clock
      - clock
@@ -353,9 +353,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 1
      - 1
      - top region, south channel, channel 1/2, channel 2/3
-     - met1 16%, met2 17%, met3 50%, met4 16%
-     - 5412.4
-     - 5412.4
+     - met1 16%, met2 21%, met3 50%, met4 13%
+     - 5372.2
+     - 5372.2
      - port
      - clock
      - clock
@@ -364,9 +364,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 2
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 14%, met2 18%, met3 53%, met4 15%
-     - 6160.7
-     - 6160.7
+     - met1 14%, met2 21%, met3 53%, met4 12%
+     - 6122.2
+     - 6122.2
      - port
      - clock
      - clock
@@ -375,9 +375,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 3
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 19%, met2 8%, met3 57%, met4 16%
-     - 6217.5
-     - 6217.5
+     - met1 18%, met2 10%, met3 57%, met4 15%
+     - 6200.1
+     - 6200.1
      - port
      - clock
      - clock
@@ -404,11 +404,11 @@ Feedthrough in the band:
      - layers
    * - result chain
      - 197
-     - 587.6 / 223.5
-     - 561.4 / 324.5
+     - 513.2 / 222.6
+     - 571.9 / 323.4
      - met1, met2, met3, met4
    * - presence
      - 44
-     - 452.8 / 169.5
-     - 576.8 / 397.3
+     - 431.5 / 169.1
+     - 563.7 / 396.6
      - met1, met2, met3, met4

@@ -101,6 +101,10 @@ bits 7 and 5 only passes the bench, because it agrees with ``>= 160`` on every c
 buffer reaches (0 to 170). Only equivalence, which starts from any state, tells it apart
 (192 held gives 0 there).
 
+In the release 1.2 run the ECO configuration caught 28 of 30 of the draw and 20 of 20
+control mutants, with survivors 11 and 16 below. The earlier run of the same draw,
+made while the bench patch was written, also had 14 surviving.
+
 Survivors of the ECO draw:
 
 - evb_top 11, the same ``!test_mode`` mutant as in the base draw, above.
