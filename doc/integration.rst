@@ -43,7 +43,7 @@ by scripts/band_pin_slews.tcl). Their hold values are taken with a 0.05 ns edge 
 data pin (0.03 ns at tt, 0.02 ns at ff), so that a top that drives a pin harder cannot
 hide a hold miss. ``make handoff-check`` times the top view in a chip-level session with
 the port budgets below and compares each port group with flat timing of the same
-corner. On the release 1.1 build every group agrees within 9 ps.
+corner. In the release 1.2 run every group agrees within 8 ps.
 The check first reads the four handed-over SDCs with nothing but SDC commands defined.
 It fails on a file that sources another file, reads a Tcl or environment variable, calls
 any other command, or has an exception or case analysis without a comment right above
@@ -72,21 +72,21 @@ cell, and no file, variable or procedure of the tool is needed.
 
    * - file
      - mode
-     - reference registers (release 1.1 build)
+     - reference registers (release 1.2 run)
    * - ``evb_top/evb_top_func.sdc``
      - functional, ``scan_en`` and ``test_mode`` at 0
-     - ``chain_beat[179]$_DFF_P_`` for ``clk``, ``u_ring_top/segment[66]$_DFFE_PP0P_``
+     - ``chain_beat[139]$_DFF_P_`` for ``clk``, ``u_ring_top/segment[81]$_DFFE_PP0P_``
        for ``ring_clk``
    * - ``evb_top/evb_top_shift.sdc``
      - scan shift, ``scan_en``, ``test_mode`` and both resets at 1
-     - ``chain_beat[179]$_DFF_P_``
+     - ``chain_beat[139]$_DFF_P_``
    * - ``evb_band/evb_band_func.sdc``
      - functional, ``scan_en`` and ``test_mode`` at 0
-     - ``u_sums/row_sums[12]$_DFF_P_`` for ``clk``,
-       ``u_ring_segment.ring_shift_register[103]$_DFF_PP0_`` for ``ring_clk``
+     - ``u_slots/g_slot[0].slot_hit_time[7]$_DFF_P_`` for ``clk``,
+       ``u_ring_segment.ring_shift_register[109]$_DFF_PP0_`` for ``ring_clk``
    * - ``evb_band/evb_band_shift.sdc``
      - scan shift, ``scan_en`` and ``test_mode`` at 1
-     - ``u_slots/g_slot[0].slot_hit_time[12]$_DFF_P_``
+     - ``u_slots/g_slot[0].slot_hit_time[16]$_DFF_P_``
 
 Every port delay counts from the arrival of its clock at the clock pin of one register,
 named by ``-reference_pin``. That arrival is the clock port's edge plus the latency of
@@ -97,9 +97,9 @@ at that level, at all three corners at once. Clock gates are not counted, and at
 neither are the bands and SRAMs, which are macros there. Sign-off chooses the register
 again for each corner, so its port slacks can differ from the hand-off's by the
 difference of the two registers' arrivals. The comment above the port delays in each
-file gives the mean and the reference arrival at every corner. For ``clk`` the two lie
-within 11 ps of each other, and for ``ring_clk`` at the top within 164 ps, since its few
-registers spread further.
+file gives the mean and the reference arrival at every corner. In the release 1.2 run,
+for ``clk`` at the top the two lie within 4 ps of each other, and for ``ring_clk`` at
+the top within 163 ps, since its few registers spread further.
 
 The functional files hold ``scan_en`` at 0 as sign-off does. The flow's own setting,
 with ``scan_en`` free and its setup paths false, is for hold repair only. The comments of
@@ -111,8 +111,8 @@ and clock-gating checks, which OpenSTA leaves out unless they are enabled.
 
 ``make handoff`` reads each written SDC back at every corner, in a session like
 sign-off's, with the port delays moved to sign-off's own reference register of that
-corner. Every setup and hold slack must then equal sign-off's within 0.5 ps. On the
-release 1.1 build all of them do, for both levels and modes (20,058 checks a corner in
+corner. Every setup and hold slack must then equal sign-off's within 0.5 ps. In the
+release 1.2 run all of them do, for both levels and modes (20,058 checks a corner in
 the band's functional mode and 13,407 in the top's).
 
 Placement at the chip level

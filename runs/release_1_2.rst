@@ -35,10 +35,11 @@ Both top verdicts fail on one net of the base top:
 
 The top's repair after routing ended with the same net over after five rounds of 11
 diodes each. The net runs from a data pin register along the SRAM strip to the macro's
-met4 pin, and the diodes, chained on met1 along a row, raise its allowed ratio only to
-22,796. On the dev top, which is the same layout, the net was routed again in an
-incremental session with its guides on met1 to met4, and the checker still read the
-same met5 figure, so the piece of met5 that it counts was not found. The row stands in
+met4 pin, with a met5 segment of 611 um (x 3153 to 3764 um at y 627 um) that joins the
+pin through met4, and the diodes, chained on met1 beside the pin, raise its allowed
+ratio only to 22,796. On the dev top, which is the same layout, the net was routed again
+in an incremental session with the signal layers set to met1 to met4 after the
+incremental route had started, and the segment stayed. The row stands in
 ``signoff/pending`` for both configurations. The lock is not applicable in the clone,
 which lies outside the working tree that holds the locked limits. ``signoff lock``
 passes in the working checkout.

@@ -71,5 +71,6 @@ Faults found on the way
   through five rounds of one diode each, and sign-off failed on it. Its met1 runs about
   220 um from the register to ``u_energy``, and the ten diodes beside the pin do not join
   that met1 piece. A trial with ``repair_antennas -jumper_only`` in rounds three to five
-  inserted no jumper and changed nothing, so it was not kept. The release 1.2 top is
-  routed on the new band views, and its sign-off says whether the finding is still there.
+  inserted no jumper and changed nothing, so it was not kept. The release 1.2 top,
+  routed on the final band views, is clean on that net but has one SRAM data net over
+  (release 1.2 record).

@@ -29,7 +29,7 @@ check on one net of the base top, `u_sram/net3772` into `u_sram/u_sram1/din0[12]
 met5 side-area ratio is 24,563 against 22,796 (7.7% over) after the repair's diodes.
 Every other check of both passes, and ECO 1 itself passes equivalence, frozen layers,
 gate simulation, electrical checks and its goals. The finding stands in `signoff/pending`
-with its cause as far as it was found.
+with its cause.
 
 | check | verdict |
 |---|---|
@@ -112,8 +112,9 @@ Closed:
 Open:
 
 - `evb_top` and `evb_top_eco1` fail sign-off's antenna check on one base net (see
-  `signoff/pending`). Diode rounds left it 7.7% over, and a reroute of the net with its
-  guides on met1 to met4 left the same met5 figure, so the cause is not yet found.
+  `signoff/pending`). Its route runs 611 um on met5 along the SRAM strip, more than the
+  repair's diodes can balance (7.7% over after five rounds), and a first reroute of the
+  net below met5 on the dev top left the segment in place.
 - Mutants that survive the bench within the sign-off bars, each with its reason in the
   coverage and mutants record.
 - The band views are scalar and carry the slews of one top layout. `make handoff-check`
