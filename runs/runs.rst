@@ -499,3 +499,33 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 119,339
      - eco1
+   * - band
+     - release 1.2: built again from a clean checkout with spares, SIGNOFF PASS
+     - sign-off
+     - +0.106
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 264,579 (3,523 in spares)
+     - release_1_2
+   * - top
+     - release 1.2: on the release band views, SIGNOFF FAIL on one antenna net (u_sram/net3772, met5 7.7% over); flat timing, scan shift, four-state, targets PASS
+     - sign-off
+     - +0.536
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 120,454 (1,872 in spares)
+     - release_1_2
+   * - top
+     - release 1.2, ECO 1: equiv, frozen, gatesim, goals PASS, 17 nets rerouted; antenna as the base; own checks PASS
+     - sign-off
+     - +0.536
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 120,454
+     - eco1
