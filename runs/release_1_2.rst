@@ -38,8 +38,10 @@ diodes each. The net runs from a data pin register along the SRAM strip to the m
 met4 pin, with a met5 segment of 611 um (x 3153 to 3764 um at y 627 um) that joins the
 pin through met4, and the diodes, chained on met1 beside the pin, raise its allowed
 ratio only to 22,796. On the dev top, which is the same layout, the net was routed again
-in an incremental session with the signal layers set to met1 to met4 after the
-incremental route had started, and the segment stayed. The row stands in
+twice in an incremental session, with the signal layers set to met1 to met4 before and
+after the incremental route started and a sink pin reconnected so that the net counts
+as changed, and the segment stayed both times: the incremental router kept the net's
+old route. A scratch session from the DEF with the net routed alone was not tried. The row stands in
 ``signoff/pending`` for both configurations. The lock is not applicable in the clone,
 which lies outside the working tree that holds the locked limits. ``signoff lock``
 passes in the working checkout.

@@ -113,7 +113,7 @@ Open:
 
 - `evb_top` and `evb_top_eco1` fail sign-off's antenna check on one base net (see
   `signoff/pending`). Its route runs 611 um on met5 along the SRAM strip, more than the
-  repair's diodes can balance (7.7% over after five rounds), and a first reroute of the
+  repair's diodes can balance (7.7% over after five rounds), and two reroutes of the
   net below met5 on the dev top left the segment in place.
 - Mutants that survive the bench within the sign-off bars, each with its reason in the
   coverage and mutants record.
