@@ -13,8 +13,6 @@ the record path, the event buffer and the top of the configuration ring.
 
 ![Routed top: the four routed bands in the west, the 2 x 2 SRAM array with its strip in the east, the met4 and met5 grid over all](runs/pictures/evb_top.png)
 
-## Release 1.1
-
 ## Release 1.2
 
 Release 1.2 is commit 1194080: one `make signoff` from a clean checkout with an empty
@@ -22,7 +20,9 @@ build folder, which builds both levels with their spare cells, signs them off, a
 ECO 1 to the routed top as a metal-only change and signs that off as well, and runs the
 own checks on the base top and on the ECO'd top. `make handoff` then built the hand-off
 from the ECO'd top, and `signoff run --release` ran on every configuration
-(runs/release_1_2.rst). Every figure below comes from that run.
+(runs/release_1_2.rst). Every figure below comes from that run. Later commits change
+the floorplan check's bound for spares (2.25% of a placed database's cells, which CI
+needed), documents, run records and pictures. None of them feeds the build.
 
 The band is signed off. The top and the ECO'd top are not: each fails sign-off's antenna
 check on one net of the base top, `u_sram/net3772` into `u_sram/u_sram1/din0[12]`, whose
