@@ -96,4 +96,13 @@ the hand-off, and the kernel stopped three of their Verilator compiles for want 
 memory (``c++: fatal error: Killed signal terminated program cc1plus``), so their bench
 checks failed. They were run again one at a time, each with an --out folder of its own.
 
-RELEASE_RERUN
+::
+
+  SIGNOFF PASS evb_band: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+  SIGNOFF FAIL evb_top (not signed off): 29 passed; failed: antenna; not applicable: lock, frozen, rebuilt, faults
+  SIGNOFF FAIL evb_top_eco1 (not signed off): 30 passed; failed: antenna; not applicable: lock, rebuilt, faults
+
+The release bars fail the two tops on the same antenna finding and on nothing else.
+``make own-checks-test`` passed on all seven bad inputs, and ``make top-clock-report``
+read the SRAM ``addr0`` and ``wmask0`` slews at 0.035 to 0.038 ns at ss and 0.018 to
+0.019 ns at ff. The pictures in runs are from this run's band and ECO'd top.

@@ -33,9 +33,9 @@ with its cause.
 
 | check | verdict |
 |---|---|
-| `signoff`, `evb_band` | SIGNOFF PASS (27 passed) |
-| `signoff`, `evb_top` | SIGNOFF FAIL: antenna, one net; 29 checks pass |
-| `signoff`, `evb_top_eco1` | SIGNOFF FAIL: antenna, the same base net; 30 checks pass |
+| `signoff`, `evb_band` | SIGNOFF PASS (27 passed), also with `--release` |
+| `signoff`, `evb_top` | SIGNOFF FAIL: antenna, one net; 29 checks pass (the same with `--release`) |
+| `signoff`, `evb_top_eco1` | SIGNOFF FAIL: antenna, the same base net; 30 checks pass (the same with `--release`) |
 | flat timing, scan shift, four-state, targets (base top) | PASS, PASS, PASS, PASS |
 | flat timing, scan shift, four-state, targets (ECO'd top) | PASS, PASS, PASS, PASS |
 | `make handoff` (from the ECO'd top) | PASS, 44 files with a manifest, four standalone SDCs |
@@ -63,6 +63,7 @@ function.
 | top hold, both modes, every corner | slack >= 0 | +0.073 ns (ECO'd top +0.073 ns) |
 | top DRC, LVS, electrical, clocks, levels | clean | clean |
 | top antennas | clean | one net over (met5 ratio 24,563 against 22,796), base and ECO'd top |
+| SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.038 ns at ss, 0.018 to 0.019 ns at ff (`make top-clock-report`) |
 | flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.584 ns (inputs, ss), hold +0.321 ns (ss) and +0.025 ns (ff); shift: hold +0.321 ns (ss) and +0.025 ns (ff); the same on the ECO'd top |
 | clock balance across the levels | band port registers within 0.3 ns of the top's mean | -0.059 to -0.019 ns at ss, -0.019 to -0.004 ns at ff; SRAM clk0 -0.003 to +0.144 ns |
 | band channels | at most 20 um | 19.32 um |
