@@ -75,6 +75,10 @@ export EVB_SRAM_NORTH_GAP = 13.8
 export EVB_SRAM_DRIVER = sky130_fd_sc_hd__clkinv_16
 export EVB_SRAM_PREDRIVERS = sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_12
 export EVB_SRAM_RECEIVER = sky130_fd_sc_hd__buf_4
+# A write data buffer's input (0.74 um2 of gate) holds a 611 um met5 run along the strip
+# to a side-area ratio near 2,000, under the 2,609 that the smallest driver diffusion
+# allows. A buf_4 (0.25 um2) would need about 14 diodes on such a net.
+export EVB_SRAM_DATA_BUFFER = sky130_fd_sc_hd__buf_8
 export EVB_SOUTH_CHANNEL_LAYER = met3
 export EVB_SOUTH_PIN_LAYER = met2
 export EVB_EAST_PIN_LAYER = met3

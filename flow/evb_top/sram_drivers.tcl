@@ -255,6 +255,62 @@ foreach name [lsort -dictionary [dict keys $srams]] {
 }
 puts "sram_drivers: $receivers receivers placed against the SRAM dout0 pins"
 
+# WRITE DATA BUFFERS
+# Each din0 pin is driven by a buffer in a row against it, so that the long write data
+# wires along the strip end at the buffer's input and not at the macro pin. The pin's
+# gate area is only 0.06 um2, and a 611 um met5 run to it broke the side-area ratio even
+# with 110 antenna diodes on the net. The buffer itself stays free for repair, since a
+# kept load on these nets stops the placer's timing repair (RSZ-3006). Only its short
+# net to the pin is kept.
+set data_master [$db findMaster $::env(EVB_SRAM_DATA_BUFFER)]
+set data_width [$data_master getWidth]
+set data_buffers 0
+foreach name [lsort -dictionary [dict keys $srams]] {
+  set sram [dict get $srams $name]
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^din0\[(\d+)\]$} $pin -> bit]} {
+      continue
+    }
+    set source [$iterm getNet]
+    if {$source eq "NULL"} {
+      utl::error FLW 927 "$name/$pin is not connected"
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set place ""
+    foreach candidate [lrange [rows_beside $rows $box $pin_x $pin_y $halo $data_width] 0 5] {
+      lassign $candidate distance row start directions
+      set x [find_spot $occupied $row $start $directions $data_width 60]
+      if {$x ne ""} {
+        set place [list $x $row]
+        break
+      }
+    }
+    if {$place eq ""} {
+      utl::error FLW 928 "no row space near $name/$pin for its write data buffer"
+    }
+    lassign $place x row
+    dict lappend occupied [lindex $row 1] [list $x [expr {$x + $data_width}]]
+
+    set stem sram_data_buffer_[string map {. _ / _} $name]_$bit
+    set buffer [odb::dbInst_create $block $data_master $stem]
+    set pin_net [odb::dbNet_create $block ${stem}_pin]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $pin_net
+    $buffer setOrient [lindex $row 4]
+    $buffer setLocation $x [lindex $row 1]
+    $buffer setPlacementStatus FIRM
+    lappend kept $pin_net
+    incr data_buffers
+  }
+}
+puts "sram_drivers: $data_buffers write data buffers placed against the SRAM din0 pins"
+
 # Supplies first, because global_connect skips cells that are kept out of repair
 global_connect
 foreach object $kept {
