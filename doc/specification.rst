@@ -575,6 +575,13 @@ These outlines are frozen with the RTL:
   their nets are fixed and kept out of repair. Each of the
   128 ``dout0`` pins drives a buf_4 receiver against it in the same way, so that no
   wire or antenna diode of the read data loads the macro pin.
+* Each of the 128 ``din0`` pins is driven by a buf_8 in a row against it, 17 um from
+  the pin on average and 33 um at most. The write data wires run up to about 650 um
+  along the strip, partly on met5, and they then end at the buffer's input (0.74 um2 of
+  gate) instead of the pin, whose gate area is taken as 0.06 um2. No antenna diode can
+  make up for that small gate: one such net stayed 7.7% over the met5 side-area limit
+  with 110 diodes. The buffer stays free for timing repair, and only its net to the pin
+  is kept.
 * The event and ring ports sit on the east edge inside the strip, ``clk`` enters on
   the south edge between band 3 and the top, and every hit port stands above its
   band's own hit pin.
