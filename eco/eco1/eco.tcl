@@ -126,27 +126,28 @@ foreach net [list $occupancy5 $occupancy6 $occupancy7] {
   incr x [expr {$register_x / 3}]
   incr y [expr {$register_y / 3}]
 }
-set flag_group [spare_group $x $y {or2 and2 buf4}]
+set flag_group [spare_group $x $y {or2 and2 inv4}]
 set flag_or [$block findInst ${flag_group}_or2]
 set flag_and [$block findInst ${flag_group}_and2]
-set flag_buffer [$block findInst ${flag_group}_buf4]
+set flag_driver [$block findInst ${flag_group}_inv4]
 wire_input $flag_or A $occupancy5
 wire_input $flag_or B $occupancy6
 set upper_bits [wire_output $flag_or X eco1_occupancy_upper]
 wire_input $flag_and A $occupancy7
 wire_input $flag_and B $upper_bits
 set nearly_full [wire_output $flag_and X eco1_nearly_full]
-wire_input $flag_buffer A $nearly_full
-set nearly_full_buffered [wire_output $flag_buffer X eco1_nearly_full_buffered]
+wire_input $flag_driver A $nearly_full
+set nearly_full_inverted [wire_output $flag_driver Y eco1_nearly_full_inverted]
 
 # HEADER ROW SELECT
 # Bit 19 keeps the RTL's priority among the row stages: the time row over the column row
 # over the header row. The flag reaches the data only while the later two are idle.
 lassign [centre $write_driver] x y
-set select_group [spare_group $x $y {mux2 nor2 and2}]
+set select_group [spare_group $x $y {mux2 nor2 and2 inv4}]
 set later_idle_gate [$block findInst ${select_group}_nor2]
 set header_gate [$block findInst ${select_group}_and2]
 set data_mux [$block findInst ${select_group}_mux2]
+set flag_receiver [$block findInst ${select_group}_inv4]
 wire_input $later_idle_gate A $column_stage
 wire_input $later_idle_gate B $time_stage
 set later_idle [wire_output $later_idle_gate Y eco1_later_rows_idle]
@@ -161,8 +162,14 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $flagged_data
 }
+# The long flag net runs inverted between the two groups' inv4 cells and ends at an input
+# of 0.99 um2 of gate. Its detailed route put up to 185 um of met2 on the receiving side
+# before the driver joins it, which broke the met2 side-area ratio at the mux input
+# (0.126 um2) and at a buf4 (0.25 um2), and no diode may be added.
+wire_input $flag_receiver A $nearly_full_inverted
+set flag_local [wire_output $flag_receiver Y eco1_nearly_full_local]
 wire_input $data_mux A0 $write_data
-wire_input $data_mux A1 $nearly_full_buffered
+wire_input $data_mux A1 $flag_local
 wire_input $data_mux S $header_select
 [$data_mux findITerm X] connect $flagged_data
 
@@ -204,8 +211,10 @@ puts "eco1: [dict size $reroute] nets to route again: [lsort [dict keys $reroute
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antennas on the rerouted nets, by layer change only, since no diode may be added. The
-# base's own antenna findings lie on nets that the ECO does not touch.
+# Antennas on the rerouted nets, by layer change only, since no diode may be added. A net
+# with a finding loses its wires, so that the detailed router follows the jumpers of the
+# global route. On a 185 um met2 run the repair inserted no jumper, which is why the flag
+# net above ends at an inv4.
 proc antenna_nets {names} {
   set found {}
   foreach name $names {
@@ -218,6 +227,12 @@ proc antenna_nets {names} {
 set rounds 0
 while {[llength [set antenna [antenna_nets [dict keys $reroute]]]] && $rounds < 3} {
   puts "eco1: antenna findings on $antenna"
+  foreach name $antenna {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   repair_antennas -jumper_only
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -droute_end_iter 64 -verbose 1
   incr rounds
@@ -236,7 +251,7 @@ if {![design_is_routed -verbose]} {
 
 # NEW NETS
 # Pins and the span of each net, for the run record. Loads and slews come from sign-off.
-foreach net [list $upper_bits $nearly_full $nearly_full_buffered $later_idle $header_select $flagged_data] {
+foreach net [list $upper_bits $nearly_full $nearly_full_inverted $flag_local $later_idle $header_select $flagged_data] {
   set xs {}
   set ys {}
   foreach iterm [$net getITerms] {

@@ -10,7 +10,7 @@ read_verilog $::env(ECO_SIGNOFF)/layout/final.v
 link_design evb_top
 read_spef $::env(ECO_SIGNOFF)/parasitics/$corner.spef
 
-foreach name {eco1_occupancy_upper eco1_nearly_full eco1_nearly_full_buffered eco1_later_rows_idle
+foreach name {eco1_occupancy_upper eco1_nearly_full eco1_nearly_full_inverted eco1_nearly_full_local eco1_later_rows_idle
     eco1_header_select eco1_write_data_19 occupancy[5] occupancy[6] occupancy[7] stage_history[3]
     stage_history[4] stage_history[11] write_data[19]} {
   set net [get_nets $name]
