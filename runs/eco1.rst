@@ -15,12 +15,16 @@ The change
 The script finds the signals by register name and the spares by query:
 
 - In the group nearest the occupancy register, an or2 takes occupancy bits 6 and 5, an
-  and2 takes bit 7 with it, and the group's buf_4 drives the flag towards the write data.
-  This is bit 7 and either bit 6 or bit 5, the whole 8-bit compare, as equivalence needs.
-- In the group nearest the driver of ``write_data[19]``, a nor2 takes the column and time
-  row stages (``stage_history[4]`` and ``[11]``), an and2 takes the header row stage
-  (``stage_history[3]``) with it, and a mux2 selects the flag while only the header row
-  is formatted and the old bit 19 otherwise. The mux takes over every load of
+  and2 takes bit 7 with it, and the group's inv_4 drives the inverted flag towards the
+  write data. This is bit 7 and either bit 6 or bit 5, the whole 8-bit compare, as
+  equivalence needs.
+- In the group nearest the driver of ``write_data[19]``, that group's inv_4 receives the
+  flag, a nor2 takes the column and time row stages (``stage_history[4]`` and ``[11]``),
+  an and2 takes the header row stage (``stage_history[3]``) with it, and a mux2 selects
+  the flag while only the header row is formatted and the old bit 19 otherwise. The long
+  net between the groups thus ends at 0.99 um2 of gate. Until the base got its write data
+  buffers, the group's buf_4 drove the flag straight to the mux, and on the new base that
+  net broke the met2 antenna rule at the mux input (write data buffers record). The mux takes over every load of
   ``write_data[19]``, so the time row keeps priority over the column row over the header
   row, as in the RTL.
 - No cell is added, moved, resized or removed, and the script stops if one is. The
