@@ -125,5 +125,5 @@ covers it. Bench runs are named by their ``+test`` argument.
    * - E5
      - Spares beside the write-data register lie about 650 um from the occupancy and row-stage registers, over 100 fF per net at ss against the 0.099 to 0.115 pF limits of x1 cells that already drive their fanout.
      - medium
-     - The spare spacing comes from the weakest spare output's capacitance and the slew limit. The flag is built in the group nearest the occupancy register, and one net from that group's buf_4 runs to a spare mux beside the write data bit.
+     - The spare spacing comes from the weakest spare output's capacitance and the slew limit. The flag is built in the group nearest the occupancy register, and one net from that group's inv_4 runs to the inv_4 of the group beside the write data bit, which feeds its mux. The receiving inverter's large input keeps the long net within the antenna rule without diodes.
      - electrical checks of ``evb_top_eco1`` at ss, and the ECO run record with each new net's load and slew

@@ -43,7 +43,12 @@ by scripts/band_pin_slews.tcl). Their hold values are taken with a 0.05 ns edge 
 data pin (0.03 ns at tt, 0.02 ns at ff), so that a top that drives a pin harder cannot
 hide a hold miss. ``make handoff-check`` times the top view in a chip-level session with
 the port budgets below and compares each port group with flat timing of the same
-corner. In the release 1.2 run every group agrees within 8 ps.
+corner. In the release 1.2 run every group agrees within 8 ps except the hold of the ring
+inputs, where the top view gives 0.205 ns less than flat timing at ss (0.090 ns at tt,
+0.057 ns at ff). The band views alone give the same, because their hold at
+``ring_capture`` comes from the 0.05 ns edge above while the top drives that pin with a
+slower one. The view errs on the safe side there, but the check holds both directions
+to 20 ps and fails.
 The check first reads the four handed-over SDCs with nothing but SDC commands defined.
 It fails on a file that sources another file, reads a Tcl or environment variable, calls
 any other command, or has an exception or case analysis without a comment right above
@@ -75,11 +80,11 @@ cell, and no file, variable or procedure of the tool is needed.
      - reference registers (release 1.2 run)
    * - ``evb_top/evb_top_func.sdc``
      - functional, ``scan_en`` and ``test_mode`` at 0
-     - ``chain_beat[139]$_DFF_P_`` for ``clk``, ``u_ring_top/segment[81]$_DFFE_PP0P_``
+     - ``u_readout/capture[74]$_DFF_P_`` for ``clk``, ``u_ring_top/segment[61]$_DFFE_PP0P_``
        for ``ring_clk``
    * - ``evb_top/evb_top_shift.sdc``
      - scan shift, ``scan_en``, ``test_mode`` and both resets at 1
-     - ``chain_beat[139]$_DFF_P_``
+     - ``u_sram/pin_data[125]$_DFF_P_``
    * - ``evb_band/evb_band_func.sdc``
      - functional, ``scan_en`` and ``test_mode`` at 0
      - ``u_slots/g_slot[0].slot_hit_time[7]$_DFF_P_`` for ``clk``,
@@ -98,8 +103,8 @@ neither are the bands and SRAMs, which are macros there. Sign-off chooses the re
 again for each corner, so its port slacks can differ from the hand-off's by the
 difference of the two registers' arrivals. The comment above the port delays in each
 file gives the mean and the reference arrival at every corner. In the release 1.2 run,
-for ``clk`` at the top the two lie within 4 ps of each other, and for ``ring_clk`` at
-the top within 163 ps, since its few registers spread further.
+for ``clk`` at the top the two lie within 17 ps of each other, and for ``ring_clk`` at
+the top within 164 ps, since its few registers spread further.
 
 The functional files hold ``scan_en`` at 0 as sign-off does. The flow's own setting,
 with ``scan_en`` free and its setup paths false, is for hold repair only. The comments of

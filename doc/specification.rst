@@ -652,14 +652,15 @@ placed cells:
 * The band places one group in every 130 um square that holds registers. Its 4,645
   registers fill 32 such squares, so the band gets 32 groups (416 cells, about 1.3% of
   its placed cells), and no register lies more than about 150 um from a group.
-* The top's 1,734 registers fill 16 squares of 250 um, so the reach sets the spacing
+* The top's 1,734 registers fill 17 squares of 250 um, so the reach sets the spacing
   there. A register still more than 220 um from every group gets a group of its own,
-  which the top needed once, so it gets 17 groups (221 cells, about 1.7%).
+  which the top needs twice, so it gets 19 groups (247 cells, about 1.9% of its placed
+  cells).
 
 The floorplan check holds the spares to 1 to 2.25% of a placed database's cells, because
 the tree and repair add about a tenth to the count after placement. On the early band
-abstract that CI places the top on, the top's registers fill one more square and its
-groups come to 2.0% of the placed cells.
+abstract that CI places the top on, the top gets 17 groups, 1.9% of its placed cells,
+and on the final band views 19 groups, 2.1% of the cells placed before the tree.
 
 Each group is placed after global placement at the centre of its square's registers,
 in the least used window of 24 um within 40 um of that point, and the detailed
@@ -936,8 +937,9 @@ Bus plan
 
 The bus plan record in runs gives every hop as routed in the release 1.2 run, with its
 longest and mean wire and the worst flat slack of its bits. The figures in this
-paragraph are from the release 1.1 run, and release 1.2 moved each hop's slack by at
-most 0.214 ns (least setup slack +4.674 ns at ss, least hold slack +0.162 ns at ff).
+paragraph are from the release 1.1 run. Release 1.2 moved the slack of each hop on
+``clk`` by at most 0.284 ns, and that of the ring hops by up to 1.58 ns of their 50 ns
+period (least setup slack +4.699 ns at ss, least hold slack +0.191 ns at ff).
 Two points differ from the plan above. Inside the band the chain and presence feedthroughs also use met1 and met4
 (longest 588 um from the input pin to the station). In the south channel the router took
 met1 for most of the configuration wire (52 to 81% by hop) instead of met3. The least

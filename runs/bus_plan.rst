@@ -1,7 +1,7 @@
 Bus plan as routed
 ==================
 
-Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2 run, on the base top and
+Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2 run (commit 63757ec), on the base top and
 band that it routed, with flat timing of their sign-off netlists and parasitics in the
 functional mode at ss_100C_1v60 and ff_n40C_1v95.
 
@@ -39,8 +39,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.352 ss
-     - +0.499 ff
+     - +7.328 ss
+     - +0.508 ff
    * - result chain
      - band 2 to 3
      - 197
@@ -50,19 +50,19 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.352 ss
-     - +0.531 ff
+     - +7.357 ss
+     - +0.529 ff
    * - result chain
      - band 3 to top
      - 197
      - top region
-     - met1 21%, met2 22%, met3 52%, met4 4%, met5 1%
-     - 394.4
-     - 135.7
+     - met1 27%, met2 21%, met3 50%, met4 2%, met5 1%
+     - 376.4
+     - 135.4
      - flop
      - none, clock gate enable (1); 1 at the pin (196)
-     - +7.271 ss
-     - +0.162 ff
+     - +7.218 ss
+     - +0.191 ff
    * - presence
      - band 0 to 1
      - 33
@@ -72,7 +72,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.849 ss
+     - +4.848 ss
      - +0.294 ff
    * - presence
      - band 1 to 2
@@ -83,8 +83,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.843 ss
-     - +0.264 ff
+     - +4.820 ss
+     - +0.273 ff
    * - presence
      - band 2 to 3
      - 33
@@ -94,8 +94,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.843 ss
-     - +0.296 ff
+     - +4.848 ss
+     - +0.294 ff
    * - presence
      - band 1 to 0
      - 33
@@ -116,8 +116,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.674 ss
-     - +0.333 ff
+     - +4.699 ss
+     - +0.325 ff
    * - presence
      - band 3 to 2
      - 33
@@ -127,8 +127,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.760 ss
-     - +0.333 ff
+     - +4.757 ss
+     - +0.335 ff
    * - adjacency
      - band 0 to 1
      - 8
@@ -138,7 +138,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.797 ss
+     - +7.796 ss
      - +0.645 ff
    * - adjacency
      - band 1 to 2
@@ -149,8 +149,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.791 ss
-     - +0.615 ff
+     - +7.768 ss
+     - +0.623 ff
    * - adjacency
      - band 2 to 3
      - 8
@@ -160,8 +160,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.792 ss
-     - +0.646 ff
+     - +7.797 ss
+     - +0.644 ff
    * - adjacency
      - band 1 to 0
      - 8
@@ -182,8 +182,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.068 ss
-     - +0.623 ff
+     - +7.093 ss
+     - +0.615 ff
    * - adjacency
      - band 3 to 2
      - 8
@@ -193,63 +193,63 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.153 ss
-     - +0.622 ff
+     - +7.150 ss
+     - +0.625 ff
    * - configuration
      - top to band 0
      - 18
      - south channel
-     - met1 81%, met2 3%, met3 16%
-     - 1682.6
-     - 1583.1
+     - met1 82%, met2 2%, met3 16%, met4 <1%, met5 <1%
+     - 1746.4
+     - 1641.6
      - flop (17); logic (1)
      - 1 at the pin
-     - +6.997 ss
-     - +0.620 ff
+     - +6.927 ss
+     - +0.763 ff
    * - configuration
      - top to band 1
      - 18
      - south channel
-     - met1 73%, met2 3%, met3 25%
-     - 1116.5
-     - 1025.5
+     - met1 82%, met2 3%, met3 16%, met4 <1%, met5 <1%
+     - 1201.9
+     - 1089.9
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.877 ss
-     - +0.421 ff
+     - +7.919 ss
+     - +0.524 ff
    * - configuration
      - top to band 2
      - 18
      - south channel
-     - met1 72%, met2 4%, met3 23%
-     - 565.0
-     - 475.3
+     - met1 77%, met2 4%, met3 20%, met4 <1%, met5 <1%
+     - 652.6
+     - 537.4
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.941 ss
-     - +0.235 ff
+     - +7.951 ss
+     - +0.370 ff
    * - configuration
      - top to band 3
      - 18
      - south channel
-     - met1 61%, met2 14%, met3 25%
-     - 172.4
-     - 105.1
+     - met1 28%, met2 21%, met3 45%, met4 2%, met5 4%
+     - 122.2
+     - 69.7
      - flop (17); logic (1)
      - 1 at the pin
-     - +9.219 ss
-     - +0.175 ff
+     - +9.066 ss
+     - +0.327 ff
    * - ring serial
      - top to band 0
      - 1
      - top region, south channel, channel 1/2
-     - met1 40%, met2 8%, met3 37%, met4 7%, met5 8%
-     - 4830.4
-     - 4830.4
+     - met1 44%, met2 12%, met3 40%, met4 3%
+     - 4854.7
+     - 4854.7
      - port
      - 144, ring segment
-     - +23.859 ss
-     - +1.604 ff
+     - +23.388 ss
+     - +1.813 ff
    * - ring serial
      - band 0 to 1
      - 1
@@ -259,8 +259,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 435.3
      - flop
      - 144, ring segment
-     - +45.177 ss
-     - +0.903 ff
+     - +45.219 ss
+     - +0.893 ff
    * - ring serial
      - band 1 to 2
      - 1
@@ -270,81 +270,81 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 444.1
      - flop
      - 144, ring segment
-     - +45.210 ss
-     - +0.873 ff
+     - +45.390 ss
+     - +0.801 ff
    * - ring serial
      - band 2 to 3
      - 1
      - south channel
-     - met1 18%, met2 8%, met3 74%
-     - 461.4
-     - 461.4
+     - met1 98%, met2 2%
+     - 437.3
+     - 437.3
      - flop
      - 144, ring segment
-     - +45.182 ss
-     - +0.901 ff
+     - +45.190 ss
+     - +0.885 ff
    * - ring serial
      - band 3 to top
      - 1
      - top region, south channel
-     - met1 31%, met2 1%, met3 11%, met4 57%
-     - 603.7
-     - 603.7
+     - met1 48%, met2 50%, met3 1%
+     - 686.6
+     - 686.6
      - flop
      - 1 after logic
-     - +45.789 ss
-     - +0.821 ff
+     - +45.637 ss
+     - +0.869 ff
    * - ring controls
      - top to band 0
      - 4
      - south channel
-     - met1 90%, met2 2%, met3 <1%, met4 <1%, met5 7%
-     - 1970.9
-     - 1945.1
+     - met1 80%, met2 3%, met3 17%
+     - 1904.6
+     - 1859.4
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +17.805 ss
-     - +0.690 ff
+     - +19.304 ss
+     - +0.770 ff
    * - ring controls
      - top to band 1
      - 4
      - south channel
-     - met1 86%, met2 2%, met3 1%, met4 <1%, met5 10%
-     - 1434.0
-     - 1397.7
+     - met1 73%, met2 3%, met3 24%
+     - 1349.5
+     - 1307.0
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +18.538 ss
-     - +0.495 ff
+     - +20.112 ss
+     - +0.562 ff
    * - ring controls
      - top to band 2
      - 4
      - south channel
-     - met1 80%, met2 3%, met3 <1%, met4 <1%, met5 16%
-     - 861.4
-     - 841.5
+     - met1 73%, met2 4%, met3 24%
+     - 806.0
+     - 754.9
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.470 ss
-     - +0.208 ff
+     - +21.165 ss
+     - +0.221 ff
    * - ring controls
      - top to band 3
      - 4
      - south channel
-     - met1 94%, met2 6%
-     - 301.7
-     - 284.6
+     - met1 80%, met2 5%, met3 15%
+     - 236.2
+     - 190.7
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.422 ss
-     - +0.246 ff
+     - +21.122 ss
+     - +0.260 ff
    * - ring clock
      - top to band 0
      - 1
      - top region, south channel, channel 0/1, channel 2/3, channel 1/2
-     - met1 18%, met2 21%, met3 50%, met4 12%
-     - 6127.3
-     - 6127.3
+     - met1 4%, met2 9%, met3 63%, met4 24%
+     - 6134.3
+     - 6134.3
      - port
      - clock
      - clock
@@ -353,9 +353,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 1
      - 1
      - top region, south channel, channel 1/2, channel 2/3
-     - met1 16%, met2 21%, met3 50%, met4 13%
-     - 5372.2
-     - 5372.2
+     - met1 4%, met2 9%, met3 62%, met4 25%
+     - 5393.1
+     - 5393.1
      - port
      - clock
      - clock
@@ -364,9 +364,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 2
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 14%, met2 21%, met3 53%, met4 12%
-     - 6122.2
-     - 6122.2
+     - met1 5%, met2 9%, met3 62%, met4 24%
+     - 6144.6
+     - 6144.6
      - port
      - clock
      - clock
@@ -375,9 +375,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 3
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 18%, met2 10%, met3 57%, met4 15%
-     - 6200.1
-     - 6200.1
+     - met1 5%, met2 1%, met3 70%, met4 24%
+     - 6212.6
+     - 6212.6
      - port
      - clock
      - clock

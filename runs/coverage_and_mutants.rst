@@ -101,9 +101,14 @@ bits 7 and 5 only passes the bench, because it agrees with ``>= 160`` on every c
 buffer reaches (0 to 170). Only equivalence, which starts from any state, tells it apart
 (192 held gives 0 there).
 
-In the release 1.2 run the ECO configuration caught 28 of 30 of the draw and 20 of 20
-control mutants, with survivors 11 and 16 below. The earlier run of the same draw,
-made while the bench patch was written, also had 14 surviving.
+In the first release 1.2 run the ECO configuration caught 28 of 30 of the draw and 20 of
+20 control mutants, with survivors 11 and 16 below. The earlier run of the same draw,
+made while the bench patch was written, and the final release 1.2 run (commit 63757ec)
+also had 14 surviving, so they caught 27 of 30. In that final run the base top's draw
+kept 14 as well, where earlier runs had set it aside, and caught 28 of 30 with
+survivors 11 and 14. Which mutants sign-off sets aside by rule, without proof, differs
+between runs of the same draw (7, 14 and 22 on the base top in the first release 1.2
+run, 7 and 22 in the final one), and we did not find what decides it.
 
 Survivors of the ECO draw:
 
@@ -111,7 +116,7 @@ Survivors of the ECO draw:
 - evb_top 14, bit 0 of ``count`` inverted in ``trial - int'(count)`` of the event time
   divider. The changed entry is used only with a single candidate and a non-zero
   dividend, and with one candidate the dividend is always 0. The base draw set this
-  mutant aside.
+  mutant aside until the final release 1.2 run, in which it survived there too.
 - evb_top 16, ``occupancy[3]`` stuck at 0 in ``occupancy >= 160``. Bits 4 to 0 never
   change that compare, which gives the same result for all 256 counts. The prover ran
   out of its time limit instead of proving it, so it is counted as a survivor.

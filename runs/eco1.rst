@@ -85,29 +85,31 @@ the most loaded register that gained a pin, ``occupancy[6]`` on an sdfrtp_1, car
 Release 1.2
 -----------
 
-In the release 1.2 run the script chose other groups than on the dev build, since the
-base top was routed on the final band views:
+In the release 1.2 run the base top carried the write data buffers, and the script chose
+these groups on it:
 
 .. code-block:: text
 
-   eco1: spare_09 is 138 um from (2485, 401) um
-   eco1: spare_07 is 29 um from (2423, 534) um
-   eco1: 15 nets to route again: eco1_header_select eco1_later_rows_idle eco1_nearly_full ...
-   eco1: net eco1_nearly_full_buffered from spare_09_buf4/X, 1 loads, 355 um between its cells
+   eco1: spare_06 is 114 um from (2459, 419) um
+   eco1: spare_07 is 51 um from (2389, 540) um
+   eco1: 16 nets to route again: eco1_header_select eco1_later_rows_idle eco1_nearly_full ...
+   eco1: net eco1_nearly_full_inverted from spare_06_inv4/Y, 1 loads, 213 um between its cells
+   eco1: net eco1_nearly_full_local from spare_07_inv4/Y, 1 loads, 10 um between its cells
 
-Sign-off of ``evb_top_eco1`` passed 30 checks, among them equivalence, frozen, gate
-simulation, electrical, slack and the goals, and failed the antenna check on the same
-base net as ``evb_top`` (``u_sram/net3772``, met5 ratio 24,563 against 22,796), which the
-ECO does not touch:
+The detailed route left no antenna finding on the rerouted nets, so the jumper loop did
+not run. Sign-off of ``evb_top_eco1`` passed every check:
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed
    PASS  frozen       3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  goals        6 of 6 items passed
-           note: nets_rerouted = 17, with no bound
-   FAIL  antenna      0 of 1 items passed
-   SIGNOFF FAIL evb_top_eco1 (not signed off): 30 passed; failed: antenna
+           note: nets_rerouted = 20, with no bound
+   SIGNOFF PASS evb_top_eco1: 31 passed; not applicable: lock, rebuilt, faults
+
+The router rerouted four nets beyond the 16 whose pins changed.
 
 .. list-table:: Base top and ECO'd top, release 1.2 run
    :header-rows: 1
@@ -116,17 +118,17 @@ ECO does not touch:
      - base
      - ECO'd
    * - setup slack, worst mode and corner (ns)
-     - +0.536
-     - +0.536
+     - +0.278
+     - +0.278
    * - hold slack, worst mode and corner (ns)
-     - +0.073
-     - +0.073
+     - +0.088
+     - +0.088
    * - cells added, moved, resized, removed
      - 
      - 0, 0, 0, 0
    * - nets rerouted
      - 
-     - 17
+     - 20
    * - IR drop
      - 0.727%
      - 0.727%
@@ -144,59 +146,68 @@ ECO does not touch:
      - base
      - ECO'd
    * - ``eco1_occupancy_upper``
-     - spare_09 or2_1
+     - spare_06 or2_1
      - 
-     - 1.5 + 1.8 fF, 0.100 ns
+     - 1.5 + 2.8 fF, 0.111 ns
    * - ``eco1_nearly_full``
-     - spare_09 and2_1
+     - spare_06 and2_1
      - 
-     - 2.5 + 2.2 fF, 0.110 ns
-   * - ``eco1_nearly_full_buffered``
-     - spare_09 buf_4
+     - 9.3 + 1.1 fF, 0.188 ns
+   * - ``eco1_nearly_full_inverted``
+     - spare_06 inv_4
      - 
-     - 1.9 + 61.1 fF, 0.285 ns
+     - 9.3 + 32.4 fF, 0.186 ns
+   * - ``eco1_nearly_full_local``
+     - spare_07 inv_4
+     - 
+     - 1.9 + 1.5 fF, 0.039 ns
    * - ``eco1_later_rows_idle``
      - spare_07 nor2_2
      - 
-     - 1.5 + 0.8 fF, 0.137 ns
+     - 1.5 + 1.3 fF, 0.152 ns
    * - ``eco1_header_select``
      - spare_07 and2_1
      - 
-     - 3.4 + 2.1 fF, 0.116 ns
+     - 3.4 + 1.9 fF, 0.115 ns
    * - ``eco1_write_data_19``
      - spare_07 mux2_1
      - 
-     - 1.8 + 3.0 fF, 0.131 ns
+     - 1.8 + 6.4 fF, 0.159 ns
    * - ``occupancy[5]``
      - sdfrtp_1
-     - 13.1 + 9.5 fF, 0.312 ns
-     - 14.5 + 28.8 fF, 0.571 ns
+     - 13.1 + 11.9 fF, 0.343 ns
+     - 14.5 + 24.3 fF, 0.516 ns
    * - ``occupancy[6]``
      - sdfrtp_1
-     - 12.8 + 9.0 fF, 0.303 ns
-     - 14.3 + 32.8 fF, 0.619 ns
+     - 12.8 + 13.4 fF, 0.357 ns
+     - 14.2 + 28.1 fF, 0.559 ns
    * - ``occupancy[7]``
      - sdfrtp_1
-     - 10.4 + 7.2 fF, 0.250 ns
-     - 11.8 + 29.8 fF, 0.551 ns
+     - 10.4 + 17.2 fF, 0.376 ns
+     - 11.9 + 34.9 fF, 0.615 ns
    * - ``stage_history[3]``
      - sdfrtp_1
-     - 1.8 + 0.2 fF, 0.067 ns
-     - 3.2 + 16.0 fF, 0.270 ns
+     - 6.4 + 0.7 fF, 0.125 ns
+     - 7.8 + 20.6 fF, 0.385 ns
    * - ``stage_history[4]``
-     - sdfrtp_2
-     - 26.8 + 5.7 fF, 0.266 ns
-     - 31.3 + 35.1 fF, 0.496 ns
+     - sdfrtp_4
+     - 29.8 + 76.5 fF, 0.471 ns
+     - 34.4 + 97.5 fF, 0.571 ns
    * - ``stage_history[11]``
      - sdfrtp_4
-     - 72.3 + 49.3 fF, 0.531 ns
-     - 77.0 + 58.9 fF, 0.587 ns
+     - 62.6 + 96.2 fF, 0.684 ns
+     - 67.3 + 94.3 fF, 0.693 ns
    * - ``write_data[19]``
      - a22o_1
-     - 1.8 + 1.6 fF, 0.096 ns
-     - 1.5 + 4.3 fF, 0.127 ns
+     - 1.8 + 1.4 fF, 0.094 ns
+     - 1.5 + 9.6 fF, 0.198 ns
 
-The occupancy registers carry the most added load: ``occupancy[6]`` went from 22 to 47 fF
-on an sdfrtp_1 that may drive 115 fF, because the flag group stands 138 um from them.
-The long net from the group's buf_4 carries 63 fF of its 353 fF. No net of the change
-comes near a limit, and the slack of the top moved by less than a picosecond.
+The occupancy registers carry the most added load: ``occupancy[7]`` went from 28 to
+47 fF on an sdfrtp_1 that may drive 115 fF, because the flag group stands 114 um from
+them. The long net between the groups carries 42 fF on an inv_4, and the receiving inv_4
+has a 0.039 ns edge at the mux. No net of the change comes near a limit, and the slack
+of the top moved by less than a picosecond.
+
+The first release 1.2 run, on the base without write data buffers, used spare_09 and
+spare_07 with the flag net from spare_09's buf_4 straight to the mux (355 um between
+the cells, 63 fF), rerouted 17 nets and failed only on the base's antenna net.

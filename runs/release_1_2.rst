@@ -1,108 +1,136 @@
 Release 1.2
 ===========
 
-Release 1.2 is one ``make signoff`` of commit 1194080 from a clean clone with an empty
+Release 1.2 is one ``make signoff`` of commit 63757ec from a clean clone with an empty
 build folder, followed by the hand-off targets, the pictures and ``signoff run
 --release`` on the three configurations, all in that clone. It replaces release 1.1
 (release 1.1 record). Between them lie the spare cell groups of both levels
-(runs/spare_cells.rst), ECO 1 (runs/eco1.rst) and the hand-off SDCs that the timer
-writes.
+(runs/spare_cells.rst), ECO 1 (runs/eco1.rst), the hand-off SDCs that the timer writes
+and the write data buffers against the SRAM ``din0`` pins
+(runs/write_data_buffers.rst). A first run of release 1.2, of commit 1194080, failed
+the top's antenna check on one net and is described at the end.
 
-``make signoff`` took 2 h 39 min of wall time (13:41 to 16:21), on 8 threads for the
-band's routing and 4 for the top's. The band's repair after routing stopped once on a
-pin without an access point and routed clean in its second attempt, as on the dev build,
-and the band came out with the dev build's figures. The top was routed on the band's
-views from this run.
+``make signoff`` took 2 h 33 min of wall time (18:59 to 21:32), on 8 threads for the
+band's routing and 4 for the top's. The band came out with the first run's figures,
+and the top and the ECO'd top with those of the dev builds of the same scripts.
 
 Verdicts
 --------
 
-::
+.. code-block:: text
 
-  SIGNOFF PASS evb_band: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
-  SIGNOFF FAIL evb_top (not signed off): 29 passed; failed: antenna; not applicable: lock, frozen, rebuilt, faults
-  SIGNOFF FAIL evb_top_eco1 (not signed off): 30 passed; failed: antenna; not applicable: lock, rebuilt, faults
-  own checks, base top:   flat_timing: PASS  scan_shift: PASS  four_state: PASS  targets: PASS
-  own checks, ECO'd top:  flat_timing: PASS  scan_shift: PASS  four_state: PASS  targets: PASS
-  misses: evb_top evb_top_eco1
+   SIGNOFF PASS evb_band: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS evb_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS evb_top_eco1: 31 passed; not applicable: lock, rebuilt, faults
+   own checks, base top:   flat_timing: PASS  scan_shift: PASS  four_state: PASS  targets: PASS
+   own checks, ECO'd top:  flat_timing: PASS  scan_shift: PASS  four_state: PASS  targets: PASS
 
-Both top verdicts fail on one net of the base top:
-
-::
-
-  FAIL  antenna      0 of 1 items passed
-          fail nets: 1 nets break an antenna rule: u_sram/net3772 on met5 at u_sram/u_sram1/din0[12] (ratio 24563.20, at most 22796.00)
-
-The top's repair after routing ended with the same net over after five rounds of 11
-diodes each. The net runs from a data pin register along the SRAM strip to the macro's
-met4 pin, with a met5 segment of 611 um (x 3153 to 3764 um at y 627 um) that joins the
-pin through met4, and the diodes, chained on met1 beside the pin, raise its allowed
-ratio only to 22,796. On the dev top, which is the same layout, the net was routed again
-twice in an incremental session, with the signal layers set to met1 to met4 before and
-after the incremental route started and a sink pin reconnected so that the net counts
-as changed, and the segment stayed both times: the incremental router kept the net's
-old route. A scratch session from the DEF with the net routed alone was not tried. The row stands in
-``signoff/pending`` for both configurations. The lock is not applicable in the clone,
-which lies outside the working tree that holds the locked limits. ``signoff lock``
-passes in the working checkout.
+The lock is not applicable in the clone, which lies outside the working tree that holds
+the locked limits. ``signoff lock`` passes in the working checkout.
 
 Figures
 -------
 
-::
+.. code-block:: text
 
-  evb_band      setup_slack_ns=0.1058 hold_slack_ns=0.0238 synth_cells=27507 placed_cells=31799
-                cell_area_um2=264579 wire_length_um=1.3535e+06 power_mw=23.75 ir 0.010%
-  evb_top       setup_slack_ns=0.5359 hold_slack_ns=0.0730 synth_cells=8563 placed_cells=13344
-                cell_area_um2=120454 wire_length_um=749161 power_mw=130.29 ir 0.727%
-  evb_top_eco1  setup_slack_ns=0.5357 hold_slack_ns=0.0728 synth_cells=8783 placed_cells=13344
-                cells_added=0 cells_moved=0 cells_resized=0 cells_removed=0 nets_rerouted=17
+   evb_band      setup_slack_ns=0.1058 hold_slack_ns=0.0238 synth_cells=27507 placed_cells=31799
+                 cell_area_um2=264579 wire_length_um=1.3535e+06 power_mw=23.75 ir 0.010%
+   evb_top       setup_slack_ns=0.2778 hold_slack_ns=0.0881 synth_cells=8563 placed_cells=13039
+                 cell_area_um2=121336 wire_length_um=746225 power_mw=130.37 ir 0.727%
+   evb_top_eco1  setup_slack_ns=0.2778 hold_slack_ns=0.0881 synth_cells=8783 placed_cells=13039
+                 cells_added=0 cells_moved=0 cells_resized=0 cells_removed=0 nets_rerouted=20
 
-Placed over the five placements: 4 x 31,799 + 13,344 = 140,540 cells, of which
-4 x 416 + 221 = 1,885 are spares, so 138,655 serve the function.
+Placed over the five placements: 4 x 31,799 + 13,039 = 140,235 cells, of which
+4 x 416 + 247 = 1,911 are spares, so 138,324 serve the function. The top has 305 fewer
+cells than in the first run although it gained 128 write data buffers, because its
+antenna repair needed far fewer diodes.
 
 Flat timing on the base top (the ECO'd top gives the same lines):
 
-::
+.. code-block:: text
 
-  PASS func ss_100C_1v60 overall: WNS 0.584 ns, TNS 0.000 ns, hold 0.321 ns, hold TNS 0.000 ns
-  PASS func ff_n40C_1v95 overall: WNS 4.539 ns, TNS 0.000 ns, hold 0.025 ns, hold TNS 0.000 ns
-  PASS shift ss_100C_1v60 overall: WNS 18.305 ns, TNS 0.000 ns, hold 0.321 ns, hold TNS 0.000 ns
-  PASS shift ff_n40C_1v95 overall: WNS 23.590 ns, TNS 0.000 ns, hold 0.025 ns, hold TNS 0.000 ns
+   PASS func ss_100C_1v60 overall: WNS 0.267 ns, TNS 0.000 ns, hold 0.321 ns, hold TNS 0.000 ns
+   PASS func ff_n40C_1v95 overall: WNS 4.528 ns, TNS 0.000 ns, hold 0.025 ns, hold TNS 0.000 ns
+   PASS shift ss_100C_1v60 overall: WNS 19.895 ns, TNS 0.000 ns, hold 0.321 ns, hold TNS 0.000 ns
+   PASS shift ff_n40C_1v95 overall: WNS 23.497 ns, TNS 0.000 ns, hold 0.025 ns, hold TNS 0.000 ns
+
+The worst flat setup path is an input (``inputs: setup 0.267 ns``), as in the first run.
 
 Targets script, clock balance and utilization:
 
-::
+.. code-block:: text
 
-  PASS band band utilization: 53.60% of 502682 um2 (cells with taps, spares apart), 54.30% with spares, final database
-  PASS clock ss_100C_1v60 top registers: 1608 on clk, mean arrival 4.619 ns, spread 0.590 ns
-  PASS clock ss_100C_1v60 u_band0: clk pin 2.005 ns + insertion 2.556 ns = port register mean 4.561 ns, -0.058 ns from the top's mean
-  PASS clock ss_100C_1v60 u_band2: clk pin 2.046 ns + insertion 2.555 ns = port register mean 4.600 ns, -0.019 ns from the top's mean
-  PASS ir drop: band 0.0103888888888854% + top 0.7269444444444452% = 0.737%, limit 3.0%
+   PASS band band utilization: 53.60% of 502682 um2 (cells with taps, spares apart), 54.30% with spares, final database
+   PASS clock ss_100C_1v60 top registers: 1608 on clk, mean arrival 4.658 ns, spread 0.685 ns
+   PASS clock ss_100C_1v60 u_sram/u_sram1/clk0: arrival 5.006 ns, +0.348 ns from the top's mean, limit 0.500
+   PASS clock ss_100C_1v60 u_band0: clk pin 2.097 ns + insertion 2.556 ns = port register mean 4.653 ns, -0.005 ns from the top's mean
+   PASS clock ss_100C_1v60 u_band3: clk pin 2.115 ns + insertion 2.556 ns = port register mean 4.672 ns, +0.014 ns from the top's mean
+   PASS ir drop: band 0.0103888888888854% + top 0.7272777777777758% = 0.738%, limit 3.0%
+
+The east SRAMs' clock pins now arrive 0.348 ns after the top's mean at ss, against
+0.144 ns in the first run. The clock check of the targets script allows 0.5 ns there,
+and sign-off's timing, which includes the paths through those pins, passes. We did not
+trace which part of the SRAM clock feed grew.
 
 After the run
 -------------
 
-::
+.. code-block:: text
 
-  handoff: PASS                    44 files in build/handoff/manifest.csv, commit 1194080, top from the ECO'd database
-  check_top_views: PASS            every port group within 8 ps of flat timing (tolerance 0.020 ns)
-  PASS three-corners: FAIL ff_n40C_1v95 event outputs: setup view 1.293 flat 5.715 (-4.422 ...)
-  PASS sourced-sdc: FAIL sdc evb_top_func.sdc line 7: source reads another file
-  bus_plan: PASS
+   handoff: PASS                    44 files in build/handoff/manifest.csv, commit 63757ec, top from the ECO'd database
+   PASS sdc evb_top func against sign-off: every one of 13407 checks at each corner as signed off
+   FAIL ss_100C_1v60 ring inputs: setup view 19.828 flat 19.811 (+0.017, on band views +0.012), hold view 2.308 flat 2.513 (-0.205, on band views -0.203) ns
+   FAIL tt_025C_1v80 ring inputs: ... hold view 1.453 flat 1.543 (-0.090, on band views -0.090) ns
+   FAIL ff_n40C_1v95 ring inputs: ... hold view 1.116 flat 1.173 (-0.057, on band views -0.057) ns
+   check_top_views: FAIL (tolerance 0.020 ns)
+   PASS three-corners: FAIL ff_n40C_1v95 event outputs: setup view 1.377 flat 5.742 (-4.365 ...)
+   PASS sourced-sdc: FAIL sdc evb_top_func.sdc line 7: source reads another file
+   bus_plan: PASS
 
-The first ``signoff run --release`` of the three configurations ran side by side with
-the hand-off, and the kernel stopped three of their Verilator compiles for want of
-memory (``c++: fatal error: Killed signal terminated program cc1plus``), so their bench
-checks failed. They were run again one at a time, each with an --out folder of its own.
+``make handoff-check`` fails on the hold of the ring inputs, and every other port group
+agrees with flat timing within 8 ps. The top view's worst hold path of that group ends at
+``u_band2/ring_capture`` (2.310 ns with the top on the band views), while flat timing's
+ends in the top's own ring segment (2.513 ns), so the band view's hold at that pin is
+too pessimistic. The band views take hold with a 0.05 ns edge at every data pin, and a
+separate session on the top's sign-off netlist and extraction read 0.46 to 0.61 ns at
+the four ``ring_capture`` pins at ss. In the first run, on the other top layout, the
+group agreed within 8 ps. The miss stands in ``signoff/pending``
+as ``handoff_check``. The view errs on the safe side, by 0.2 ns on a 50 ns clock, but
+the check holds both directions to 20 ps.
 
-::
+``signoff run --release`` ran on the three configurations one at a time, beside the
+hand-off targets:
 
-  SIGNOFF PASS evb_band: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
-  SIGNOFF FAIL evb_top (not signed off): 29 passed; failed: antenna; not applicable: lock, frozen, rebuilt, faults
-  SIGNOFF FAIL evb_top_eco1 (not signed off): 30 passed; failed: antenna; not applicable: lock, rebuilt, faults
+.. code-block:: text
 
-The release bars fail the two tops on the same antenna finding and on nothing else.
+   SIGNOFF PASS evb_band: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS evb_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS evb_top_eco1: 31 passed; not applicable: lock, rebuilt, faults
+
 ``make own-checks-test`` passed on all seven bad inputs, and ``make top-clock-report``
-read the SRAM ``addr0`` and ``wmask0`` slews at 0.035 to 0.038 ns at ss and 0.018 to
-0.019 ns at ff. The pictures in runs are from this run's band and ECO'd top.
+read the SRAM ``addr0`` and ``wmask0`` slews at 0.035 to 0.038 ns at ss, 0.023 to
+0.025 ns at tt and 0.018 to 0.019 ns at ff. The pictures in runs are from this run's
+band and ECO'd top.
+
+First run (commit 1194080)
+--------------------------
+
+The first run of release 1.2 was one ``make signoff`` of commit 1194080 from a clean
+clone (2 h 39 min), with the same post steps. The band passed with the figures above.
+Both tops failed on one antenna net and on nothing else:
+
+.. code-block:: text
+
+   SIGNOFF FAIL evb_top (not signed off): 29 passed; failed: antenna; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF FAIL evb_top_eco1 (not signed off): 30 passed; failed: antenna; not applicable: lock, rebuilt, faults
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: u_sram/net3772 on met5 at u_sram/u_sram1/din0[12] (ratio 24563.20, at most 22796.00)
+
+The net ran 611 um on met5 along the SRAM strip into a macro pin of 0.06 um2 of gate,
+which 110 diodes could not balance. The write data buffers record gives the cause and
+the fix. That run's top had setup +0.536 ns, hold +0.073 ns and 13,344 placed cells (221
+spares), and ECO 1 used spare_09 and spare_07 and rerouted 17 nets. Its first
+``signoff run --release`` of the three configurations ran side by side with the
+hand-off, and the kernel stopped three of their Verilator compiles for want of memory
+(``c++: fatal error: Killed signal terminated program cc1plus``), so this run's
+``--release`` runs go one at a time.

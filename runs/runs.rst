@@ -500,7 +500,7 @@ Records of the runs named in the last column stand beside this table.
      - 119,339
      - eco1
    * - band
-     - release 1.2: built again from a clean checkout with spares, SIGNOFF PASS
+     - release 1.2, first run (commit 1194080): built again from a clean checkout with spares, SIGNOFF PASS
      - sign-off
      - +0.106
      - 0
@@ -510,7 +510,7 @@ Records of the runs named in the last column stand beside this table.
      - 264,579 (3,523 in spares)
      - release_1_2
    * - top
-     - release 1.2: on the release band views, SIGNOFF FAIL on one antenna net (u_sram/net3772, met5 7.7% over); flat timing, scan shift, four-state, targets PASS
+     - release 1.2, first run: on the release band views, SIGNOFF FAIL on one antenna net (u_sram/net3772, met5 7.7% over); flat timing, scan shift, four-state, targets PASS
      - sign-off
      - +0.536
      - 0
@@ -520,7 +520,7 @@ Records of the runs named in the last column stand beside this table.
      - 120,454 (1,872 in spares)
      - release_1_2
    * - top
-     - release 1.2, ECO 1: equiv, frozen, gatesim, goals PASS, 17 nets rerouted; antenna as the base; own checks PASS
+     - release 1.2, first run, ECO 1: equiv, frozen, gatesim, goals PASS, 17 nets rerouted; antenna as the base; own checks PASS
      - sign-off
      - +0.536
      - 0
@@ -528,4 +528,64 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 0
      - 120,454
+     - eco1
+   * - top
+     - dev build with a buf_8 against each SRAM din0 pin, on the release 1.2 band views: SIGNOFF PASS, antenna clean
+     - sign-off
+     - +0.278
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 121,336 (2,092 in spares)
+     - write_data_buffers
+   * - top
+     - ECO 1 on that top, flag net from buf_4 to the mux: stopped on a met2 antenna finding at the mux input (628.5 against 400), no jumper inserted; with a buf_4 receiver 539.6
+     - ECO route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - write_data_buffers
+   * - top
+     - ECO 1 with the flag net inverted between two inv_4 cells: SIGNOFF PASS, 20 nets rerouted
+     - sign-off
+     - +0.278
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 121,336
+     - eco1
+   * - band
+     - release 1.2 (commit 63757ec): built from a clean checkout, SIGNOFF PASS
+     - sign-off
+     - +0.106
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 264,579 (3,523 in spares)
+     - release_1_2
+   * - top
+     - release 1.2: SIGNOFF PASS; flat timing, scan shift, four-state, targets PASS
+     - sign-off
+     - +0.278
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 121,336 (2,092 in spares)
+     - release_1_2
+   * - top
+     - release 1.2, ECO 1: SIGNOFF PASS, 20 nets rerouted; own checks PASS
+     - sign-off
+     - +0.278
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 121,336
      - eco1

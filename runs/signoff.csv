@@ -16,31 +16,31 @@ evb_band,timed_endpoints,19638
 evb_band,wire_length_um,1.35499e+06
 evb_top,bench_cycles_per_event,10
 evb_top,bench_latency_cycles,17
-evb_top,cell_area_um2,119339
+evb_top,cell_area_um2,121336
 evb_top,core_area_um2,4.51284e+06
 evb_top,die_area_um2,4.57104e+06
 evb_top,excepted_endpoints,202
 evb_top,exceptions,11
-evb_top,hold_slack_ns,0.040414
+evb_top,hold_slack_ns,0.088119
 evb_top,max_delays_ns,45
 evb_top,period_ns,12.5
-evb_top,power_mw,129.935
-evb_top,setup_slack_ns,0.28947
+evb_top,power_mw,130.369
+evb_top,setup_slack_ns,0.277832
 evb_top,synth_cells,8563
 evb_top,timed_endpoints,13179
-evb_top,wire_length_um,749629
+evb_top,wire_length_um,746225
 evb_top_eco1,bench_cycles_per_event,10
 evb_top_eco1,bench_latency_cycles,17
-evb_top_eco1,cell_area_um2,119339
+evb_top_eco1,cell_area_um2,121336
 evb_top_eco1,core_area_um2,4.51284e+06
 evb_top_eco1,die_area_um2,4.57104e+06
 evb_top_eco1,excepted_endpoints,202
 evb_top_eco1,exceptions,11
-evb_top_eco1,hold_slack_ns,0.038527
+evb_top_eco1,hold_slack_ns,0.088119
 evb_top_eco1,max_delays_ns,45
 evb_top_eco1,period_ns,12.5
-evb_top_eco1,power_mw,129.939
-evb_top_eco1,setup_slack_ns,0.288852
+evb_top_eco1,power_mw,130.371
+evb_top_eco1,setup_slack_ns,0.277829
 evb_top_eco1,synth_cells,8783
 evb_top_eco1,timed_endpoints,13179
-evb_top_eco1,wire_length_um,750902
+evb_top_eco1,wire_length_um,747097

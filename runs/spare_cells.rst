@@ -28,6 +28,12 @@ floorplan check reads the same figures from the placed databases:
    PASS spare cells: 17 groups, 221 cells (1.89%, planned 1.0 to 2.0%), 0 in use, pitch 250 um, farthest register 195 um ...
    PASS band utilization: 48.77% of 502682 um2 (cells with taps, spares apart), 49.47% with spares, placed database ...
 
+The write data buffers against the SRAM pins (runs/write_data_buffers.rst) moved the
+top's placement, and in the final release 1.2 run its registers needed two extra groups
+(``spare_cells: 19 groups of 13 cells, farthest register 204 um from a group``), 247
+cells or 1.9% of the top's placed cells. The floorplan check read 2.09% of the cells
+placed before the tree on a dev build of the same placement, within its bound.
+
 Its bad input is a top setting with a pitch of 300 um, beyond the reach:
 ``PASS spare_pitch_300.mk: FAIL spare cells: ... pitch 300 um ...``.
 

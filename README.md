@@ -15,31 +15,29 @@ the record path, the event buffer and the top of the configuration ring.
 
 ## Release 1.2
 
-Release 1.2 is commit 1194080: one `make signoff` from a clean checkout with an empty
+Release 1.2 is commit 63757ec: one `make signoff` from a clean checkout with an empty
 build folder, which builds both levels with their spare cells, signs them off, applies
 ECO 1 to the routed top as a metal-only change and signs that off as well, and runs the
 own checks on the base top and on the ECO'd top. `make handoff` then built the hand-off
 from the ECO'd top, and `signoff run --release` ran on every configuration
 (runs/release_1_2.rst). Every figure below comes from that run. Later commits change
-the floorplan check's bound for spares (2.25% of a placed database's cells, which CI
-needed), documents, run records and pictures. None of them feeds the build.
+documents, run records and pictures only.
 
-The band is signed off. The top and the ECO'd top are not: each fails sign-off's antenna
-check on one net of the base top, `u_sram/net3772` into `u_sram/u_sram1/din0[12]`, whose
-met5 side-area ratio is 24,563 against 22,796 (7.7% over) after the repair's diodes.
-Every other check of both passes, and ECO 1 itself passes equivalence, frozen layers,
-gate simulation, electrical checks and its goals. The finding stands in `signoff/pending`
-with its cause.
+Both levels and the ECO'd top are signed off. A first run of release 1.2 (commit
+1194080) failed the top's antenna check on one write data net into an SRAM, and the top
+now drives each SRAM `din0` pin from a buffer against it (runs/write_data_buffers.rst).
+One own check is open: `make handoff-check` fails on the hold of the ring inputs, where
+the hand-off views are 0.205 ns more pessimistic than flat timing (see Status).
 
 | check | verdict |
 |---|---|
 | `signoff`, `evb_band` | SIGNOFF PASS (27 passed), also with `--release` |
-| `signoff`, `evb_top` | SIGNOFF FAIL: antenna, one net; 29 checks pass (the same with `--release`) |
-| `signoff`, `evb_top_eco1` | SIGNOFF FAIL: antenna, the same base net; 30 checks pass (the same with `--release`) |
+| `signoff`, `evb_top` | SIGNOFF PASS (30 passed), also with `--release` |
+| `signoff`, `evb_top_eco1` | SIGNOFF PASS (31 passed), also with `--release` |
 | flat timing, scan shift, four-state, targets (base top) | PASS, PASS, PASS, PASS |
 | flat timing, scan shift, four-state, targets (ECO'd top) | PASS, PASS, PASS, PASS |
 | `make handoff` (from the ECO'd top) | PASS, 44 files with a manifest, four standalone SDCs |
-| `make handoff-check`, `make handoff-check-test` | PASS, every port group within 8 ps (tolerance 20 ps); PASS on both bad inputs |
+| `make handoff-check`, `make handoff-check-test` | FAIL on one port group: ring inputs hold, view 0.205 ns below flat timing at ss (the view pessimistic, tolerance 20 ps), every other group within 8 ps; PASS on both bad inputs |
 
 Release 1.1 (commit 61d879d, runs/release_1_1.rst) signed off both levels without spare
 cells or ECO 1. Release 1.2 replaces it.
@@ -59,25 +57,24 @@ function.
 | band electrical limits | none over | none over |
 | band utilization | 54% | 53.6% without spares, 54.3% with them |
 | band DRC, LVS, antennas | clean | clean |
-| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.536 ns (ECO'd top +0.536 ns) |
-| top hold, both modes, every corner | slack >= 0 | +0.073 ns (ECO'd top +0.073 ns) |
-| top DRC, LVS, electrical, clocks, levels | clean | clean |
-| top antennas | clean | one net over (met5 ratio 24,563 against 22,796), base and ECO'd top |
+| top setup, func, ss | slack >= 0 at 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.278 ns (ECO'd top +0.278 ns) |
+| top hold, both modes, every corner | slack >= 0 | +0.088 ns (ECO'd top +0.088 ns) |
+| top DRC, LVS, antennas, electrical, clocks, levels | clean | clean, base and ECO'd top |
 | SRAM addr0 and wmask0 slew (review R9) | the macro's 0.04 ns | 0.035 to 0.038 ns at ss, 0.018 to 0.019 ns at ff (`make top-clock-report`) |
-| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.584 ns (inputs, ss), hold +0.321 ns (ss) and +0.025 ns (ff); shift: hold +0.321 ns (ss) and +0.025 ns (ff); the same on the ECO'd top |
-| clock balance across the levels | band port registers within 0.3 ns of the top's mean | -0.059 to -0.019 ns at ss, -0.019 to -0.004 ns at ff; SRAM clk0 -0.003 to +0.144 ns |
+| flat timing, both levels | slack >= 0 in both modes at ss and ff | func: setup +0.267 ns (inputs, ss), hold +0.321 ns (ss) and +0.025 ns (ff); shift: hold +0.321 ns (ss) and +0.025 ns (ff); the same on the ECO'd top |
+| clock balance across the levels | band port registers within 0.3 ns of the top's mean | -0.006 to +0.014 ns at ss, -0.014 to -0.005 ns at ff; SRAM clk0 +0.067 to +0.348 ns (limit 0.5 ns) |
 | band channels | at most 20 um | 19.32 um |
 | die outline | 4:1, at most 4,571,044 um2 | 4,276.16 x 1,068.96 um, 4.00:1, 4,571,044 um2 |
 | layers | bands met1 to met4, no met5 signal over a band | met1 to met4; 0 met5 signal shapes over the bands |
-| static IR drop | 3% over both levels | band 0.010% + top 0.727% = 0.737% |
+| static IR drop | 3% over both levels | band 0.010% + top 0.727% = 0.738% |
 | scan chains | 2 per band, 4 at the top, shifting | 12 of 12 chains shift, on the base and the ECO'd top |
 | four-state reset | no control output unknown after reset | no unknown control output; 45 records left the event port |
 | band cells | about 17,000 (an estimate) | 27,507 synthesized; 31,383 placed, and 416 spares (31,799) |
-| top cells | about 15,000 (an estimate) | 8,563 synthesized; 13,123 placed, and 221 spares (13,344) |
-| cells placed over the five placements | about 83,000 (an estimate) | 138,655 without spares, 140,540 with them |
-| ECO 1, metal only | no cell added, moved, resized or removed | 0, 0, 0, 0; 17 nets rerouted |
+| top cells | about 15,000 (an estimate) | 8,563 synthesized; 12,792 placed, and 247 spares (13,039) |
+| cells placed over the five placements | about 83,000 (an estimate) | 138,324 without spares, 140,235 with them |
+| ECO 1, metal only | no cell added, moved, resized or removed | 0, 0, 0, 0; 20 nets rerouted |
 | coverage | 90% lines and branches | 100% of counted lines and branches, both levels and the patched RTL |
-| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20; patched RTL 28 of 30 and 20 of 20 |
+| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 28 of 30 and 20 of 20; patched RTL 27 of 30 and 20 of 20 |
 
 The cell counts of the requirements were first estimates. At `CANDIDATES` = 3, the
 smallest accepted value, the band synthesizes to 27,507 cells, because its sorter and
@@ -103,19 +100,27 @@ Closed:
   on the base RTL and on the patched RTL of ECO 1;
 - spare cell groups in both levels, placed by query after global placement, with every
   register within the 250 um reach of a group (runs/spare_cells.rst);
-- the band built from a clean checkout with its spares and signed off by `signoff`;
-- ECO 1 on the routed top from spares and metal only: equivalence against the patched
-  RTL, frozen base layers, pins and outline, gate simulation, electrical checks and the
-  goals pass (runs/eco1.rst);
+- both levels built from a clean checkout with their spares and signed off by `signoff`,
+  with a buffer against each SRAM `din0` pin that keeps the write data wires within the
+  antenna rule (runs/write_data_buffers.rst);
+- ECO 1 on the routed top from spares and metal only, signed off: equivalence against
+  the patched RTL, frozen base layers, pins and outline, gate simulation, electrical
+  checks and the goals pass (runs/eco1.rst);
 - flat timing, scan shift, four-state and targets on the base top and on the ECO'd top;
-- hand-off from the ECO'd top with SDCs that the timer writes and that stand alone.
+- hand-off from the ECO'd top with SDCs that the timer writes and that stand alone, read
+  back against sign-off's slack within 0.5 ps.
 
 Open:
 
-- `evb_top` and `evb_top_eco1` fail sign-off's antenna check on one base net (see
-  `signoff/pending`). Its route runs 611 um on met5 along the SRAM strip, more than the
-  repair's diodes can balance (7.7% over after five rounds), and two reroutes of the
-  net below met5 on the dev top left the segment in place.
+- `make handoff-check` fails on the hold of the ring inputs, where the top view is
+  0.205 ns more pessimistic than flat timing at ss (`signoff/pending`, row
+  `handoff_check`). The band views take hold with a 0.05 ns edge at every data pin, and
+  the routed top drives `ring_capture` at 0.46 to 0.61 ns. Band views with the top's own
+  slews for hold would remove it, and since they feed the top's flow, that needs another
+  release run.
+- The ECO script repairs antennas on its rerouted nets by jumpers only, and on the one
+  net where that was tried the repair inserted no jumper. ECO 1 now ends its long net at
+  a large gate instead, so a later ECO with a long net may need the same care.
 - Mutants that survive the bench within the sign-off bars, each with its reason in the
   coverage and mutants record.
 - The band views are scalar and carry the slews of one top layout. `make handoff-check`
