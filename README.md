@@ -21,7 +21,8 @@ ECO 1 to the routed top as a metal-only change and signs that off as well, and r
 own checks on the base top and on the ECO'd top. `make handoff` then built the hand-off
 from the ECO'd top, and `signoff run --release` ran on every configuration
 (runs/release_1_2.rst). Every figure below comes from that run. Later commits change
-documents, run records and pictures only.
+documents, run records, pictures, the figures that sign-off's record check compares
+(runs/signoff.csv) and the pending list. None of them feeds the build.
 
 Both levels and the ECO'd top are signed off. A first run of release 1.2 (commit
 1194080) failed the top's antenna check on one write data net into an SRAM, and the top
