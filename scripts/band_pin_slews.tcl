@@ -27,7 +27,8 @@ proc pin_slews {pattern} {
         continue
       }
       set pin [sta::find_pin [get_full_name $pin]]
-      lappend slews [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+      lappend slews [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] \
+        [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]]
     }
   }
   return $slews
@@ -41,6 +42,7 @@ set ::env(EVB_SCAN_EN_FREE) 1
 read_sdc $::env(SLEW_SDC_DIR)/evb_top_func.sdc
 set_propagated_clock [all_clocks]
 set largest {}
+set smallest {}
 foreach pass {functional test} {
   if {$pass eq "functional"} {
     set patterns [concat $clock_pins $data_pins]
@@ -55,26 +57,36 @@ foreach pass {functional test} {
       exit 1
     }
     if {$pattern eq "hit_*"} {
-      set values [lsort -real [lmap pair $slews {tcl::mathfunc::max {*}$pair}]]
+      set values [lsort -real [lmap pins $slews {tcl::mathfunc::max {*}[lrange $pins 0 1]}]]
       set value [lindex $values [expr {[llength $values] / 2}]]
-      set slews [list [list $value $value]]
+      set fastest [lindex [lsort -real [lmap pins $slews {tcl::mathfunc::min {*}[lrange $pins 2 3]}]] 0]
+      set slews [list [list $value $value $fastest $fastest]]
     }
     set rise 0
     set fall 0
-    foreach pair $slews {
-      set rise [expr {max($rise, [lindex $pair 0])}]
-      set fall [expr {max($fall, [lindex $pair 1])}]
+    set low 1e9
+    foreach pins $slews {
+      lassign $pins max_rise max_fall min_rise min_fall
+      set rise [expr {max($rise, $max_rise)}]
+      set fall [expr {max($fall, $max_fall)}]
+      if {min($min_rise, $min_fall) > 0.005} {
+        set low [expr {min($low, $min_rise, $min_fall)}]
+      }
     }
     dict set largest $pattern [list $rise $fall]
+    dict set smallest $pattern $low
   }
 }
 
 # TABLE
+# Setup takes the largest slew and hold the smallest, over the four bands. A pin that a
+# tie cell holds has a slew of a few femtoseconds and is left out of the smallest.
 foreach pattern [concat $clock_pins $data_pins $test_pins] {
   lassign [dict get $largest $pattern] rise fall
   if {$pattern in $clock_pins} {
     puts [format "SLEW %s %-16s rise %.3f fall %.3f" $corner $pattern $rise $fall]
   } else {
-    puts [format "SLEW %s %-16s %.3f" $corner $pattern [expr {max($rise, $fall)}]]
+    puts [format "SLEW %s %-16s largest %.3f smallest %.3f" $corner $pattern \
+      [expr {max($rise, $fall)}] [dict get $smallest $pattern]]
   }
 }

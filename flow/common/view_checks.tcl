@@ -19,8 +19,9 @@ foreach line $lines {
   } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
   } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> kind]} {
   } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    set header $index
   } elseif {[regexp {^\s*values\("([-0-9.eE]+)"\);} $line -> value] && $kind in {setup_rising hold_rising}} {
-    dict set model [list $pin $related $kind $edge] [list $index $value]
+    dict set model [list $pin $related $kind $edge] [list $index $value $header]
   }
   incr index
 }
@@ -36,9 +37,11 @@ if {![dict size $model]} {
 # late and early values. Paths under set_max_delay end as no check and are left out.
 # Setup is measured first. Hold follows with the data slews that view_hold_slews sets,
 # where the view defines it, since a slower edge at an input delays its data and so hides
-# hold misses.
-proc measure_checks {path_delay} {
-  global model measured
+# hold misses. Where the view also lists view_hold_points, hold is measured once at each
+# of these slews and written as a table over the slew at the pin.
+proc measure_checks {path_delay target} {
+  global model
+  upvar #0 $target measured
   foreach clock [get_clocks *] {
     set clock_name [get_name $clock]
     set ports {}
@@ -84,11 +87,31 @@ proc measure_checks {path_delay} {
 }
 
 set measured {}
-measure_checks max
-if {[llength [info procs view_hold_slews]]} {
-  view_hold_slews
+measure_checks max measured
+set points {}
+set tables {}
+if {[info exists view_hold_points]} {
+  set points $view_hold_points
+  foreach slew $points {
+    view_hold_slews $slew
+    set point_measured {}
+    measure_checks min point_measured
+    dict for {key value} $point_measured {
+      dict lappend tables $key $value
+    }
+  }
+  dict for {key values} $tables {
+    if {[llength $values] != [llength $points]} {
+      error "view_checks: $key measured at [llength $values] of [llength $points] slews"
+    }
+    dict set measured $key [lindex $values 0]
+  }
+} else {
+  if {[llength [info procs view_hold_slews]]} {
+    view_hold_slews
+  }
+  measure_checks min measured
 }
-measure_checks min
 
 # LIBERTY
 # A value is raised where the derated check needs more than the model states, never lowered.
@@ -99,8 +122,16 @@ dict for {key value} $measured {
   if {![dict exists $model $key]} {
     error "view_checks: the model has no scalar $key constraint to carry [format %.5f $value] ns"
   }
-  lassign [dict get $model $key] index written
-  if {$value > $written} {
+  lassign [dict get $model $key] index written header
+  if {[dict exists $tables $key]} {
+    set values [lmap point [dict get $tables $key] {expr {max($point, $written)}}]
+    set indent [lindex [regexp -inline {^\s*} [lindex $lines $index]] 0]
+    lset lines $header [string map {(scalar) (hold_slew)} [lindex $lines $header]]
+    lset lines $index [format {%sindex_1("%s");%s%svalues("%s");} $indent [join $points ", "] "\n" $indent \
+      [join [lmap point $values {format %.5f $point}] ", "]]
+    set largest [expr {max($largest, [tcl::mathfunc::max {*}$values] - $written)}]
+    incr raised
+  } elseif {$value > $written} {
     lset lines $index [regsub {values\("[^"]*"\)} [lindex $lines $index] [format {values("%.5f")} $value]]
     set largest [expr {max($largest, $value - $written)}]
     incr raised
@@ -119,6 +150,15 @@ foreach key [dict keys $model] {
 }
 puts [format "view_checks: %d constraints raised (at most %.3f ns), %d kept, %d without a check here%s" \
   $raised $largest $kept [llength $unmeasured] [expr {[llength $unmeasured] ? ": [lrange $unmeasured 0 3]" : ""}]]
+
+if {[llength $points]} {
+  set first [lsearch -regexp $lines {^\s*lu_table_template\(}]
+  if {$first < 0} {
+    error "view_checks: no lu_table_template in $view_lib"
+  }
+  set lines [linsert $lines $first "  lu_table_template(hold_slew) \{" \
+    "    variable_1 : constrained_pin_transition;" "    index_1(\"[join $points {, }]\");" "  \}"]
+}
 
 set channel [open $view_lib w]
 puts -nonewline $channel [join $lines "\n"]

@@ -28,38 +28,40 @@ foreach command $view_skipped {
 set_propagated_clock [all_clocks]
 
 # PIN SLEWS
-# The model is scalar, so each arc holds for one slew at its pin. The views take the slews
-# that the top gives at the band pins, the largest of the four bands, as
-# scripts/band_pin_slews.tcl reads them from the top's sign-off extraction (top route run
-# 19). The hits take the median, 0.048 ns at ss, because each has a buffer beside its pin
-# and only a few reach 0.18 ns. With ideal slews the port registers' insertion came out
-# 0.08 ns short of flat timing at ss, and the setup of ring_capture 0.24 ns short.
+# The model is scalar, so each arc holds for one slew at its pin. The views take the
+# largest slew that the top gives at each band pin, over the four bands, as
+# scripts/band_pin_slews.tcl reads them from the sign-off extraction of the ECO'd top in
+# the release 1.2 run (commit 63757ec). The hits take the median, because each has a
+# buffer beside its pin and only a few reach 0.18 ns at ss. With ideal slews the port
+# registers' insertion came out 0.08 ns short of flat timing at ss, and the setup of
+# ring_capture 0.24 ns short. Hold is written as a table over the slew (view_checks.tcl).
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set column [lsearch -exact $corners $corner]
 set clock_slews {
-  clk         {{0.195 0.143} {0.121 0.083} {0.089 0.061}}
-  ring_clk    {{0.346 0.288} {0.225 0.183} {0.162 0.130}}
+  clk         {{0.184 0.135} {0.117 0.082} {0.085 0.058}}
+  ring_clk    {{0.329 0.270} {0.213 0.172} {0.149 0.117}}
 }
 dict for {port slews} $clock_slews {
   lassign [lindex $slews $column] rise fall
   set_input_transition -rise $rise [get_ports $port]
   set_input_transition -fall $fall [get_ports $port]
 }
+
 set input_slews {
-  hit_*           {0.05 0.03 0.02}
-  result_in*      {0.55 0.31 0.21}
-  presence_*_in*  {0.89 0.52 0.34}
-  adjacent_*_in*  {0.48 0.28 0.19}
-  config_*        {0.98 0.60 0.40}
-  core_reset      {0.70 0.43 0.29}
-  ring_capture    {0.62 0.40 0.27}
-  ring_reset      {0.84 0.53 0.35}
-  ring_shift      {0.67 0.43 0.29}
-  ring_si         {0.87 0.57 0.39}
-  ring_update     {0.68 0.42 0.29}
-  scan_en         {0.69 0.43 0.32}
-  scan_in*        {0.12 0.07 0.05}
-  test_mode       {1.13 0.82 0.59}
+  hit_*           {0.048 0.027 0.019}
+  result_in*      {0.544 0.311 0.208}
+  presence_*_in*  {0.857 0.494 0.328}
+  adjacent_*_in*  {0.490 0.278 0.187}
+  config_*        {1.023 0.635 0.421}
+  core_reset      {0.743 0.482 0.319}
+  ring_capture    {0.612 0.387 0.260}
+  ring_reset      {0.932 0.577 0.386}
+  ring_shift      {0.791 0.495 0.338}
+  ring_si         {0.797 0.489 0.338}
+  ring_update     {0.653 0.409 0.274}
+  scan_en         {0.966 0.594 0.398}
+  scan_in*        {0.124 0.073 0.050}
+  test_mode       {1.422 1.039 0.731}
 }
 dict for {pattern slews} $input_slews {
   set_input_transition [lindex $slews $column] [get_ports $pattern]
