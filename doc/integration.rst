@@ -36,19 +36,15 @@ there lists every file with its level, corner, mode, commit and the run that mad
 Every Liberty view is written in a session of its own with one corner loaded, so the
 fast view carries the fast clock-to-output. The model writer leaves out timing derates,
 so a second session per corner raises each setup and hold value to the check with the
-5% derates. The band's views read its sign-off netlist and extraction, and since they
-are scalar their setup values are taken at the slews that the top gives at the band pins
-(0.19 ns at ``clk``, 0.05 ns at the hits and up to 1.13 ns at ``test_mode`` at ss, read
-by scripts/band_pin_slews.tcl). Their hold values are taken with a 0.05 ns edge at every
-data pin (0.03 ns at tt, 0.02 ns at ff), so that a top that drives a pin harder cannot
-hide a hold miss. ``make handoff-check`` times the top view in a chip-level session with
-the port budgets below and compares each port group with flat timing of the same
-corner. In the release 1.2 run every group agrees within 8 ps except the hold of the ring
-inputs, where the top view gives 0.205 ns less than flat timing at ss (0.090 ns at tt,
-0.057 ns at ff). The band views alone give the same, because their hold at
-``ring_capture`` comes from the 0.05 ns edge above while the top drives that pin with a
-slower one. The view errs on the safe side there, but the check holds both directions
-to 20 ps and fails.
+5% derates. The band's views read its sign-off netlist and extraction. Their setup
+values are scalar, taken at the largest slew that the top gives each band pin over the
+four bands (0.18 ns at ``clk``, 0.05 ns at the hits and up to 1.42 ns at ``test_mode`` at
+ss, read by scripts/band_pin_slews.tcl). Their hold values are tables over the slew at
+the pin (seven points, 0.01 to 1.8 ns at ss), so that each band placement takes its hold
+at the slew it is driven with, and a chip that drives a pin harder gets the larger hold
+value. ``make handoff-check`` times the top view in a chip-level session with the port
+budgets below and compares each port group with flat timing of the same corner, to
+20 ps in both directions. In the release 1.2 run every group agrees within 13 ps.
 The check first reads the four handed-over SDCs with nothing but SDC commands defined.
 It fails on a file that sources another file, reads a Tcl or environment variable, calls
 any other command, or has an exception or case analysis without a comment right above

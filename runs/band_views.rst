@@ -228,3 +228,49 @@ passed, and so did handoff-check, every group within 8 ps:
 On top route run 20 the script reads the same table to the last digit, so the views and
 the top have settled. This was a working-build run. The release run on the same commit is
 recorded in the release 1.1 record.
+
+Hold as a table over the pin slew
+---------------------------------
+
+In the release 1.2 run of commit 63757ec, handoff-check failed on the hold of the ring
+inputs, with the view pessimistic:
+
+::
+
+  FAIL ss_100C_1v60 ring inputs: setup view 19.828 flat 19.811 (+0.017, on band views +0.012), hold view 2.308 flat 2.513 (-0.205, on band views -0.203) ns
+
+The view's worst path ended at ``u_band2/ring_capture``, whose hold the band view took
+with a 0.05 ns edge at the pin. The ECO'd top of that run drives ``ring_capture`` at
+0.34 to 0.61 ns at ss, differently in each band, so every band's internal hold path was
+timed earlier than it runs. The flat worst was a top register at 2.513 ns. A single
+scalar per pin cannot serve four placements whose slews differ by 0.27 ns: views
+written at the smallest slew of each pin group (``band-pin-slews`` now prints it, 0.340
+ns at ``ring_capture`` at ss) moved the band's hold constraint at that pin only from
+2.333 to 2.215 ns, and left the view about 0.09 ns short.
+
+The derated check session now measures hold seven times, with every data input at one
+slew of a list per corner (0.01 to 1.8 ns at ss, 0.005 to 0.85 ns at ff), and writes
+each hold constraint as a table over ``constrained_pin_transition``. Each band placement
+at the top reads its hold at the slew it is driven with, and a top that drives a pin
+harder still gets the larger value. Setup stays scalar at the largest slew of the four
+bands, now read from the release 1.2 top (``test_mode`` 1.42 ns at ss, before 1.13 ns).
+At ss the table for a rising ``ring_capture`` runs from 2.343 ns at 0.01 ns to 1.908 ns
+at 1.8 ns. Writing the three views took 16 minutes, against about 5 before.
+
+On the release 1.2 layouts of commit 63757ec, with the views rewritten from that run's
+band sign-off, the top's sign-off timing (``--only timing``, both configurations) gave
+the same slack as the release (setup +0.278 ns, hold +0.088 ns), so sign-off reads the
+tables. ``make handoff`` and handoff-check then passed, every group within 13 ps. That
+hand-off compared the band views with a timing-only sign-off run, whose report lists
+fewer inputs than a full one, so its check of the signed-off inputs was skipped.
+
+::
+
+  corner  group        check   view-flat before  after   bands-flat before  after
+  ss      ring inputs  hold          -0.205     -0.002          -0.203     +0.000
+  ss      ring inputs  setup         +0.017     +0.013          +0.012     +0.009
+  ss      hit inputs   hold          -0.006     -0.003          -0.006     -0.003
+  tt      ring inputs  hold          -0.090     -0.001          -0.090     +0.000
+  ff      ring inputs  hold          -0.057     +0.001          -0.057     +0.000
+
+The views feed the top's flow, so the release was run again on them (release record).
