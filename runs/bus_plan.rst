@@ -1,7 +1,7 @@
 Bus plan as routed
 ==================
 
-Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2 run (commit 63757ec), on the base top and
+Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2 run (commit 30f5ea3), on the base top and
 band that it routed, with flat timing of their sign-off netlists and parasitics in the
 functional mode at ss_100C_1v60 and ff_n40C_1v95.
 

@@ -103,12 +103,14 @@ buffer reaches (0 to 170). Only equivalence, which starts from any state, tells 
 
 In the first release 1.2 run the ECO configuration caught 28 of 30 of the draw and 20 of
 20 control mutants, with survivors 11 and 16 below. The earlier run of the same draw,
-made while the bench patch was written, and the final release 1.2 run (commit 63757ec)
-also had 14 surviving, so they caught 27 of 30. In that final run the base top's draw
-kept 14 as well, where earlier runs had set it aside, and caught 28 of 30 with
-survivors 11 and 14. Which mutants sign-off sets aside by rule, without proof, differs
-between runs of the same draw (7, 14 and 22 on the base top in the first release 1.2
-run, 7 and 22 in the final one), and we did not find what decides it.
+made while the bench patch was written, and the runs of commits 63757ec and 30f5ea3
+also had 14 surviving, so they caught 27 of 30. In the run of 63757ec the base top's
+draw kept 14 as well, where earlier runs had set it aside, and caught 28 of 30 with
+survivors 11 and 14. In the release run of 30f5ea3 it set 14 aside again and caught 29
+of 30, with survivor 11 alone. Which mutants sign-off sets aside by rule, without proof,
+differs between runs of the same draw (7, 14 and 22 on the base top in the first release
+1.2 run and in the run of 30f5ea3, 7 and 22 in the run of 63757ec), and we did not find
+what decides it.
 
 Survivors of the ECO draw:
 

@@ -1,18 +1,21 @@
 Release 1.2
 ===========
 
-Release 1.2 is one ``make signoff`` of commit 63757ec from a clean clone with an empty
+Release 1.2 is one ``make signoff`` of commit 30f5ea3 from a clean clone with an empty
 build folder, followed by the hand-off targets, the pictures and ``signoff run
 --release`` on the three configurations, all in that clone. It replaces release 1.1
 (release 1.1 record). Between them lie the spare cell groups of both levels
-(runs/spare_cells.rst), ECO 1 (runs/eco1.rst), the hand-off SDCs that the timer writes
-and the write data buffers against the SRAM ``din0`` pins
-(runs/write_data_buffers.rst). A first run of release 1.2, of commit 1194080, failed
-the top's antenna check on one net and is described at the end.
+(runs/spare_cells.rst), ECO 1 (runs/eco1.rst), the hand-off SDCs that the timer writes,
+the write data buffers against the SRAM ``din0`` pins (runs/write_data_buffers.rst) and
+the band views' hold tables (band views record). Two earlier runs of release 1.2 are
+described at the end: the run of commit 63757ec failed the hand-off check on the band
+views' hold, and the run of commit 1194080 failed the top's antenna check on one net.
 
-``make signoff`` took 2 h 33 min of wall time (18:59 to 21:32), on 8 threads for the
-band's routing and 4 for the top's. The band came out with the first run's figures,
-and the top and the ECO'd top with those of the dev builds of the same scripts.
+``make signoff`` took 2 h 25 min of wall time (23:17 to 01:42), on 8 threads for the
+band's routing and 4 for the top's. Of the files that feed the build, commit 30f5ea3
+changes from 63757ec only the three scripts that write the band views. The band, the top
+and the ECO'd top came out with the final netlists of the run of 63757ec, file for file,
+and with the same sign-off figures.
 
 Verdicts
 --------
@@ -77,26 +80,17 @@ After the run
 
 .. code-block:: text
 
-   handoff: PASS                    44 files in build/handoff/manifest.csv, commit 63757ec, top from the ECO'd database
-   PASS sdc evb_top func against sign-off: every one of 13407 checks at each corner as signed off
-   FAIL ss_100C_1v60 ring inputs: setup view 19.828 flat 19.811 (+0.017, on band views +0.012), hold view 2.308 flat 2.513 (-0.205, on band views -0.203) ns
-   FAIL tt_025C_1v80 ring inputs: ... hold view 1.453 flat 1.543 (-0.090, on band views -0.090) ns
-   FAIL ff_n40C_1v95 ring inputs: ... hold view 1.116 flat 1.173 (-0.057, on band views -0.057) ns
-   check_top_views: FAIL (tolerance 0.020 ns)
-   PASS three-corners: FAIL ff_n40C_1v95 event outputs: setup view 1.377 flat 5.742 (-4.365 ...)
+   handoff: PASS                    44 files in build/handoff/manifest.csv, commit 30f5ea3, top from the ECO'd database
+   PASS ss_100C_1v60 ring inputs: setup view 19.824 flat 19.811 (+0.013, on band views +0.009), hold view 2.511 flat 2.513 (-0.002, on band views +0.000) ns
+   PASS ss_100C_1v60 ring_dout: setup view 26.053 flat 26.058 (-0.005, on band views +0.000), hold view 2.904 flat 2.897 (+0.007, on band views +0.000) ns
+   check_top_views: PASS (tolerance 0.020 ns)
+   PASS three-corners: FAIL ff_n40C_1v95 event outputs: setup view 1.377 flat 5.742 (-4.365, on band views +0.001), hold view 3.266 flat 0.158 (+3.108, on band views +0.000) ns
    PASS sourced-sdc: FAIL sdc evb_top_func.sdc line 7: source reads another file
    bus_plan: PASS
 
-``make handoff-check`` fails on the hold of the ring inputs, and every other port group
-agrees with flat timing within 8 ps. The top view's worst hold path of that group ends at
-``u_band2/ring_capture`` (2.310 ns with the top on the band views), while flat timing's
-ends in the top's own ring segment (2.513 ns), so the band view's hold at that pin is
-too pessimistic. The band views take hold with a 0.05 ns edge at every data pin, and a
-separate session on the top's sign-off netlist and extraction read 0.46 to 0.61 ns at
-the four ``ring_capture`` pins at ss. In the first run, on the other top layout, the
-group agreed within 8 ps. The miss stands in ``signoff/pending``
-as ``handoff_check``. The view errs on the safe side, by 0.2 ns on a 50 ns clock, but
-the check holds both directions to 20 ps.
+Every port group of the top view agrees with flat timing within 13 ps at ss, tt and ff.
+The largest difference is the setup of the ring inputs at ss, where the view is 13 ps
+optimistic on a 50 ns clock with 19.8 ns of slack.
 
 ``signoff run --release`` ran on the three configurations one at a time, beside the
 hand-off targets:
@@ -111,6 +105,26 @@ hand-off targets:
 read the SRAM ``addr0`` and ``wmask0`` slews at 0.035 to 0.038 ns at ss, 0.023 to
 0.025 ns at tt and 0.018 to 0.019 ns at ff. The pictures in runs are from this run's
 band and ECO'd top.
+
+Run of commit 63757ec
+---------------------
+
+The run of commit 63757ec (2 h 33 min) gave every verdict and figure above, and its
+post steps passed except the hand-off check, which failed on the hold of the ring
+inputs:
+
+.. code-block:: text
+
+   FAIL ss_100C_1v60 ring inputs: setup view 19.828 flat 19.811 (+0.017, on band views +0.012), hold view 2.308 flat 2.513 (-0.205, on band views -0.203) ns
+   FAIL tt_025C_1v80 ring inputs: ... hold view 1.453 flat 1.543 (-0.090, on band views -0.090) ns
+   FAIL ff_n40C_1v95 ring inputs: ... hold view 1.116 flat 1.173 (-0.057, on band views -0.057) ns
+   check_top_views: FAIL (tolerance 0.020 ns)
+
+The top view's worst hold path of that group ended at ``u_band2/ring_capture``, while
+flat timing's ended in the top's own ring segment. The band views then took hold with a
+0.05 ns edge at every data pin, and the top drives ``ring_capture`` at 0.34 to 0.61 ns at
+ss, differently in each band. The band views record gives the fix, hold tables over the
+pin slew, and the check of those views on this run's layouts.
 
 First run (commit 1194080)
 --------------------------

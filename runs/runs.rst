@@ -560,7 +560,7 @@ Records of the runs named in the last column stand beside this table.
      - 121,336
      - eco1
    * - band
-     - release 1.2 (commit 63757ec): built from a clean checkout, SIGNOFF PASS
+     - release 1.2, run of commit 63757ec: built from a clean checkout, SIGNOFF PASS
      - sign-off
      - +0.106
      - 0
@@ -570,7 +570,7 @@ Records of the runs named in the last column stand beside this table.
      - 264,579 (3,523 in spares)
      - release_1_2
    * - top
-     - release 1.2: SIGNOFF PASS; flat timing, scan shift, four-state, targets PASS
+     - release 1.2, run of commit 63757ec: SIGNOFF PASS; flat timing, scan shift, four-state, targets PASS; handoff-check FAIL, ring inputs hold 0.205 ns pessimistic at ss
      - sign-off
      - +0.278
      - 0
@@ -580,7 +580,7 @@ Records of the runs named in the last column stand beside this table.
      - 121,336 (2,092 in spares)
      - release_1_2
    * - top
-     - release 1.2, ECO 1: SIGNOFF PASS, 20 nets rerouted; own checks PASS
+     - release 1.2, run of commit 63757ec, ECO 1: SIGNOFF PASS, 20 nets rerouted; own checks PASS
      - sign-off
      - +0.278
      - 0
@@ -589,3 +589,43 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 121,336
      - eco1
+   * - top
+     - band views with hold tables over the pin slew, on the layouts of the run of 63757ec: sign-off timing of both tops unchanged, handoff-check PASS (within 13 ps)
+     - views
+     - +0.278
+     - 0
+     - +0.088
+     - 
+     - 
+     - 
+     - band_views
+   * - band
+     - release 1.2 (commit 30f5ea3): built from a clean checkout, SIGNOFF PASS, the netlist of the run of 63757ec
+     - sign-off
+     - +0.106
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 264,579 (3,523 in spares)
+     - release_1_2
+   * - top
+     - release 1.2: SIGNOFF PASS; flat timing, scan shift, four-state, targets PASS; the netlist of the run of 63757ec
+     - sign-off
+     - +0.278
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 121,336 (2,092 in spares)
+     - release_1_2
+   * - top
+     - release 1.2, ECO 1: SIGNOFF PASS, 20 nets rerouted; own checks PASS; handoff-check PASS (within 13 ps)
+     - sign-off
+     - +0.278
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 121,336
+     - release_1_2

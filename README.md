@@ -15,7 +15,7 @@ the record path, the event buffer and the top of the configuration ring.
 
 ## Release 1.2
 
-Release 1.2 is commit 63757ec: one `make signoff` from a clean checkout with an empty
+Release 1.2 is commit 30f5ea3: one `make signoff` from a clean checkout with an empty
 build folder, which builds both levels with their spare cells, signs them off, applies
 ECO 1 to the routed top as a metal-only change and signs that off as well, and runs the
 own checks on the base top and on the ECO'd top. `make handoff` then built the hand-off
@@ -24,11 +24,13 @@ from the ECO'd top, and `signoff run --release` ran on every configuration
 documents, run records, pictures, the figures that sign-off's record check compares
 (runs/signoff.csv) and the pending list. None of them feeds the build.
 
-Both levels and the ECO'd top are signed off. A first run of release 1.2 (commit
-1194080) failed the top's antenna check on one write data net into an SRAM, and the top
+Both levels and the ECO'd top are signed off, every own check passes, and
+`signoff/pending` is empty. Two earlier runs of release 1.2 missed. The run of commit
+1194080 failed the top's antenna check on one write data net into an SRAM, and the top
 now drives each SRAM `din0` pin from a buffer against it (runs/write_data_buffers.rst).
-One own check is open: `make handoff-check` fails on the hold of the ring inputs, where
-the hand-off views are 0.205 ns more pessimistic than flat timing (see Status).
+The run of commit 63757ec failed `make handoff-check` on the hold of the ring inputs,
+where the band views took hold with one fast edge at every pin, and their hold values
+are now tables over the pin slew (runs/band_views.rst).
 
 | check | verdict |
 |---|---|
@@ -38,7 +40,7 @@ the hand-off views are 0.205 ns more pessimistic than flat timing (see Status).
 | flat timing, scan shift, four-state, targets (base top) | PASS, PASS, PASS, PASS |
 | flat timing, scan shift, four-state, targets (ECO'd top) | PASS, PASS, PASS, PASS |
 | `make handoff` (from the ECO'd top) | PASS, 44 files with a manifest, four standalone SDCs |
-| `make handoff-check`, `make handoff-check-test` | FAIL on one port group: ring inputs hold, view 0.205 ns below flat timing at ss (the view pessimistic, tolerance 20 ps), every other group within 8 ps; PASS on both bad inputs |
+| `make handoff-check`, `make handoff-check-test` | PASS, every port group within 13 ps of flat timing at ss, tt and ff (tolerance 20 ps); PASS on both bad inputs |
 
 Release 1.1 (commit 61d879d, runs/release_1_1.rst) signed off both levels without spare
 cells or ECO 1. Release 1.2 replaces it.
@@ -75,7 +77,7 @@ function.
 | cells placed over the five placements | about 83,000 (an estimate) | 138,324 without spares, 140,235 with them |
 | ECO 1, metal only | no cell added, moved, resized or removed | 0, 0, 0, 0; 20 nets rerouted |
 | coverage | 90% lines and branches | 100% of counted lines and branches, both levels and the patched RTL |
-| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 28 of 30 and 20 of 20; patched RTL 27 of 30 and 20 of 20 |
+| mutants | 26 of 30, 14 of 20 | band 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20; patched RTL 27 of 30 and 20 of 20 |
 
 The cell counts of the requirements were first estimates. At `CANDIDATES` = 3, the
 smallest accepted value, the band synthesizes to 27,507 cells, because its sorter and
@@ -109,23 +111,20 @@ Closed:
   checks and the goals pass (runs/eco1.rst);
 - flat timing, scan shift, four-state and targets on the base top and on the ECO'd top;
 - hand-off from the ECO'd top with SDCs that the timer writes and that stand alone, read
-  back against sign-off's slack within 0.5 ps.
+  back against sign-off's slack within 0.5 ps, and its top views within 13 ps of flat
+  timing, on band views whose hold values are tables over the pin slew
+  (runs/band_views.rst).
 
 Open:
 
-- `make handoff-check` fails on the hold of the ring inputs, where the top view is
-  0.205 ns more pessimistic than flat timing at ss (`signoff/pending`, row
-  `handoff_check`). The band views take hold with a 0.05 ns edge at every data pin, and
-  the routed top drives `ring_capture` at 0.46 to 0.61 ns. Band views with the top's own
-  slews for hold would remove it, and since they feed the top's flow, that needs another
-  release run.
 - The ECO script repairs antennas on its rerouted nets by jumpers only, and on the one
   net where that was tried the repair inserted no jumper. ECO 1 now ends its long net at
   a large gate instead, so a later ECO with a long net may need the same care.
 - Mutants that survive the bench within the sign-off bars, each with its reason in the
   coverage and mutants record.
-- The band views are scalar and carry the slews of one top layout. `make handoff-check`
-  shows their error at each release.
+- The band views' setup values are scalar, taken at the largest slews that one top
+  layout gave at the band pins (their hold values are tables over the slew).
+  `make handoff-check` shows their error at each release.
 
 ## Use
 
@@ -145,7 +144,7 @@ KLayout, Magic and Netgen, and the sky130A kit with its SRAM macros in `$PDK_ROO
 | `make eco1-nets` | load and slew of every net of ECO 1 at ss |
 | `make handoff`, `make handoff-check`, `make handoff-check-test` | the hand-off views from the ECO'd top, the top views against flat timing, and that check on its bad inputs |
 | `make bus-plan` | the bus plan measured on the routed layout, with the flat slack of each hop |
-| `make band-pin-slews` | the slews that the routed top gives at the band pins, for the band views' table |
+| `make band-pin-slews` | the largest and smallest slews that the routed top gives at the band pins, for the band views' setup table and the range of their hold tables |
 | `make cases` | regenerates the model's vectors in `tests/cases` |
 | `make pictures` | redraws the layout pictures in `runs/pictures` |
 
