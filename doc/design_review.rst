@@ -70,7 +70,7 @@ covers it. Bench runs are named by their ``+test`` argument.
    * - S2
      - A core reset during a capture gave no acknowledge on the first capture and a false one on the second, depending on parity.
      - high
-     - Acknowledge and snapshot have no reset. The first cycle after a core reset takes a fresh snapshot and sets the acknowledge to the synchronized request; the ring completes on equal levels.
+     - Acknowledge and snapshot have no reset. A capture still open after a core reset is answered with a fresh snapshot; one answered before it is not answered again.
      - ``core_reset`` (reset around a capture at both parities)
    * - S3
      - A core reset in mid-record left the receiver four words out of place for every later record.

@@ -148,7 +148,9 @@ from registers. While ``evt_valid`` is high and ``evt_ready`` low, all three hol
 ``evt_valid`` may rise whatever ``evt_ready`` is. A record is nine words in order,
 word 0 with ``evt_first`` high. Records leave in the order of their sequence
 numbers. ``evt_valid`` is low from the fourth ``clk`` edge after ``rst_n`` falls
-until the first record after the reset. The status counters settle within 26 cycles
+until the first record after the reset, and the three outputs change only at
+rising ``clk`` edges, also when ``rst_n`` falls. At power-up they are unknown until
+the third rising ``clk`` edge with ``rst_n`` low. The status counters settle within 26 cycles
 of the last window's close.
 
 The SRAMs are written with all four byte masks set. ``csb0`` and ``web0`` are high in
@@ -161,8 +163,8 @@ reset, and port 1 of every macro is disabled.
      - value
    * - write-to-port delay: from the edge that writes an event's first row to the edge after which ``evt_valid`` is high with its word 0, buffer empty and ``evt_ready`` high
      - 11 cycles
-   * - latency bound: from port cycle ``L + 1`` to the first-row write (``L`` the window's last port cycle)
-     - 17 cycles, limit 20
+   * - latency: from the window's close, the edge that ends port cycle ``L``, to the edge that writes the first row (the end of ``L + 18``)
+     - 18 cycles, limit 20
 
 Event record
 ~~~~~~~~~~~~
@@ -232,9 +234,11 @@ We can follow the occupancy from the ports alone, cycle by cycle:
 
 * It rises at the end of the head stage of every written event and falls at the
   end of the cycle in which the event's last row is read.
-* Port 0 writes an event's rows in its head stage and 1 and 8 cycles after it.
+* Port 0 is taken by an event's rows in its head stage and 1 and 8 cycles after it,
+  and the SRAMs store each row at the end of the next cycle.
 * A row is read in the first cycle in which port 0 has no write, the last row of
   its event has been written, and fewer than 3 rows are committed to the readout.
+  The row's first word can stand on ``evt_data`` 4 cycles after its read.
 * A row is committed from its read until its last word (word 3, 7 or 8) is loaded
   into the output register, one cycle before that word stands on ``evt_data``.
 
@@ -449,6 +453,10 @@ Writing the configuration: shift 659 bits with ``ring_shift`` high, then one cyc
 of ``ring_update``. The core applies the new values within 6 ``clk`` cycles of the
 update edge. Reading back: one cycle of ``ring_capture``, 8 idle cycles, then 659
 shifts, observing ``ring_dout`` before each shift edge.
+
+``ring_clk`` may stop between operations, also right after an update or capture
+edge. The core still applies the update, and a capture completes within 8
+``ring_clk`` cycles once the clock runs again.
 
 Requests that meet
 ------------------

@@ -334,8 +334,8 @@ store of 512 rows of 128 bits. Macro ``m`` holds bits ``32m + 31`` to ``32m``.
 Only port 0 is used. Event ``e`` (0 to 169) occupies rows ``3e``, ``3e + 1`` and
 ``3e + 2``, so the buffer holds 170 events.
 
-* The occupancy counts events whose first row has been written and whose last row
-  has not yet been read out of the SRAMs.
+* The occupancy counts each event from the end of its head stage to the end of the
+  cycle in which its last row is read.
 * When an event's first row is due and the occupancy is 170, the whole event is
   dropped, the drop counter rises and the next written record carries the drop
   flag.
@@ -363,9 +363,9 @@ measurement subtracts it.
 Latency
 -------
 
-The latency of an event is counted from the first port cycle whose hits no longer
-belong to its window (``L + 1``) to the edge that writes its first row. By the
-table above it is 17 cycles for every band, against a bound of 20.
+The latency of an event is counted from the window's close, the edge that ends
+port cycle ``L``, to the edge that writes its first row, at the end of ``L + 18``.
+By the table above it is 18 cycles for every band, against a bound of 20.
 
 Configuration ring
 ------------------
@@ -388,11 +388,14 @@ Crossings into the core
 
 Configuration crosses as held data. The top synchronizes its update toggle once.
 Each cycle the core compares the synchronized toggle with the value it saw in
-the cycle before and always takes the new value. A difference gives a copy strobe
-unless the core or the ring is in reset. The strobe loads the top's core copies
-of the global items and is sent to every band on ``config_copy``, where it loads
-the trims and enables. The global items travel on the registered configuration
-bus. All bands therefore change their configuration in the same cycle.
+the cycle before and always takes the new value. A difference sets ``config_copy``
+for one cycle unless the core or the ring is in reset. The ring-in-reset flag
+rises between edges, so ``config_copy`` is the only register that samples it for a
+copy, and a copy is made whole or not at all. ``config_copy`` goes to every band,
+where it loads the trims and enables at the end of the next cycle. One edge after
+it is set, it loads the top's copies of the global items, which travel on the
+registered configuration bus and are registered once more in every band. All
+bands therefore change their trims, enables and global items at the same edge.
 
 Status crosses back as a snapshot. A capture flips the request toggle. When the
 synchronized request differs from the core's acknowledge toggle, the core loads
@@ -411,9 +414,14 @@ asynchronous at the pins.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` is synchronized once at the top. ``core_reset`` is registered and sent
-to every band, which registers it again before use; the top delays its own copy
-by the same register. A core reset clears the window controllers, slots and
+``rst_n`` is synchronized once at the top. The synchronizer asserts at once, and
+one register takes its output at the next ``clk`` edge and drives ``core_reset`` to
+every band, which registers it again before use; the top delays its own copy by
+the same register. Because ``rst_n`` falls between edges, no other register
+samples it, so the four bands and the top enter reset in the same cycle. The
+event port registers clear synchronously, so ``evt_valid``, ``evt_first`` and
+``evt_data`` change only at rising ``clk`` edges, also when ``rst_n`` falls. A
+core reset clears the window controllers, slots and
 pipelines, the chain, the event buffer (records in it are lost), the readout,
 the sequence number and the status counters, and returns the core's
 configuration copies to their defaults.
@@ -430,20 +438,32 @@ configuration copies to their defaults.
   inputs are ignored. A record partly transferred is abandoned; the next word
   sent is word 0 of a record, with ``evt_first`` high.
 
-The core leaves reset at the fourth rising ``clk`` edge after ``rst_n`` rises. The
-first hit accepted stands on the ports in the cycle that ends with the fifth
-edge. ``rst_n`` must stay low for at least 4 rising ``clk`` edges.
+The bands and the top enter reset at the second rising ``clk`` edge after ``rst_n``
+falls, or the third when the fall comes inside the setup window of the first, and
+``evt_valid`` is low from the edge after that. The core leaves reset at the fourth
+rising ``clk`` edge after ``rst_n`` rises. The first hit accepted stands on the
+ports in the cycle that ends with the fifth edge. ``rst_n`` must stay low for at
+least 4 rising ``clk`` edges. At power-up the event port is unknown until the third
+rising ``clk`` edge with ``rst_n`` low, so the serializer must not take words before
+then.
 
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` low blocks the ring's shift, update and capture at once, and sets a
-ring-in-reset flag in the core asynchronously. The shift registers, held data
-and toggles are cleared two ``ring_clk`` edges later, so a copy that the core has
-already started reads stable data. While the flag is set the core makes no
-copy strobe and follows the synchronized request with its acknowledge without a
-snapshot. The flag clears two ``clk`` edges after ``ring_rst_n`` rises, when the
-toggles are long stable. The clear that the top sends to the bands on
+``ring_rst_n`` low sets a ring-in-reset flag in the core at once. In the ring
+domain a register takes the block first, so that every segment sees the same
+request, and the ring's shift, update and capture are blocked from the second
+rising ``ring_clk`` edge after the fall. An update or capture at the first edge
+still acts in every segment, but the flag already stops its copy or answer. The shift
+registers, held data and toggles are cleared two ``ring_clk`` edges after the
+fall, at least 50 ns later. A copy can only be decided at the first ``clk`` edge
+after the fall, and the bands read the held data two edges after that, within 25
+ns, so a copy that the core has already started reads stable data. While the
+flag is set, ``config_copy`` stays low. For the status crossing a register takes
+the flag one edge later, and while it is set the core answers no capture and its
+acknowledge follows the synchronized request without a snapshot. The flag clears
+two ``clk`` edges after ``ring_rst_n`` rises, and the status crossing's copy one
+edge later, when the toggles are long stable. The clear that the top sends to the bands on
 ``ring_reset`` ends two ``ring_clk`` edges after the block, and the ring works again
 from the fifth rising ``ring_clk`` edge after ``ring_rst_n`` rises. A ring reset therefore never reaches the core's
 configuration, and a capture pending at a ring reset is cancelled.

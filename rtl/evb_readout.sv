@@ -165,7 +165,8 @@ module evb_readout
     evt_data <= head_word;
   end
 
-  always_ff @(posedge clk or posedge reset) begin
+  // The port clears at a clk edge, so that a core reset never moves it between edges
+  always_ff @(posedge clk) begin
     if (reset) begin
       evt_valid <= 1'b0;
       evt_first <= 1'b0;

@@ -51,6 +51,7 @@ module evb_ring_top
   // RING CLOCK AND RING RESET
   logic ring_clock;
   logic ring_block;
+  logic ring_block_seen;
   logic ring_clear_stage1;
   logic ring_clear_stage2;
   logic ring_clear;
@@ -70,15 +71,18 @@ module evb_ring_top
     .reset_out  (ring_block)
   );
 
-  // The clear follows the block by two ring edges and has no reset of its own, so that a
-  // copy the core has already started still reads stable held data.
+  // The block is taken into a register before it stops any ring request, because ring_rst_n
+  // falls between edges and every segment must see the same request. The clear follows the
+  // block by two ring edges and has no reset of its own, so that a copy the core has
+  // already started still reads stable held data.
   always_ff @(posedge ring_clock) begin
+    ring_block_seen <= ring_block;
     ring_clear_stage1 <= ring_block;
     ring_clear_stage2 <= ring_clear_stage1;
   end
 
   assign ring_clear = ring_clear_stage2 && !test_mode;
-  assign ring_active = !ring_block && !(ring_clear_stage2 && !test_mode);
+  assign ring_active = !(ring_block_seen && !test_mode) && !ring_clear;
 
   assign band_ring_reset = ring_clear;
   assign band_ring_update = ring_update && ring_active;
@@ -199,14 +203,12 @@ module evb_ring_top
     .reset_out  (reset_synchronized)
   );
 
-  always_ff @(posedge clk or posedge reset_synchronized) begin
-    if (reset_synchronized) begin
-      band_reset_register <= 1'b1;
-      core_reset_register <= 1'b1;
-    end else begin
-      band_reset_register <= 1'b0;
-      core_reset_register <= band_reset_register;
-    end
+  // rst_n falls between edges, so band_reset_register alone samples it, and the bands, the
+  // configuration bus and the top's logic all enter reset from that register in the same
+  // cycle.
+  always_ff @(posedge clk) begin
+    band_reset_register <= reset_synchronized;
+    core_reset_register <= band_reset_register;
   end
 
   // Scan data in these two flops must never reach the reset nets
@@ -226,7 +228,7 @@ module evb_ring_top
   // UPDATE CROSSING
   logic update_synchronized;
   logic update_seen;
-  logic copy_strobe;
+  logic copy_request;
   logic copy_clock;
 
   evb_sync u_update_sync (
@@ -241,31 +243,34 @@ module evb_ring_top
     update_seen <= update_synchronized;
   end
 
-  assign copy_strobe = (update_synchronized != update_seen) && !band_reset_register && !ring_in_reset;
+  assign copy_request = (update_synchronized != update_seen) && !ring_in_reset;
+
+  // ring_in_reset rises between edges, so config_copy alone samples it. The bands copy
+  // their trims and enables from config_copy, and the bus registers below load one edge
+  // after it, so a copy is whole or not made at all.
+  always_ff @(posedge clk or posedge band_core_reset) begin
+    if (band_core_reset) begin
+      config_copy <= 1'b0;
+    end else begin
+      config_copy <= copy_request;
+    end
+  end
 
   // The gate also runs during reset, so that the defaults load on clock edges too
   evb_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    (copy_strobe || reset_synchronized),
+    .enable    (config_copy || band_core_reset),
     .scan_en   (scan_en),
     .gated_clk (copy_clock)
   );
 
-  // The bus registers share the synchronizer's reset with the reset registers above, so they
-  // hold their defaults until the bands leave reset.
-  always_ff @(posedge copy_clock or posedge reset_synchronized) begin
-    if (reset_synchronized) begin
+  // The bus registers clear with band_core_reset, so they hold their defaults until the
+  // bands leave reset.
+  always_ff @(posedge copy_clock or posedge band_core_reset) begin
+    if (band_core_reset) begin
       {config_isolation_reject, config_window_ticks, config_window_length} <= DEFAULT_WRITABLE;
     end else begin
       {config_isolation_reject, config_window_ticks, config_window_length} <= held;
-    end
-  end
-
-  always_ff @(posedge clk or posedge reset_synchronized) begin
-    if (reset_synchronized) begin
-      config_copy <= 1'b0;
-    end else begin
-      config_copy <= copy_strobe;
     end
   end
 
@@ -280,6 +285,7 @@ module evb_ring_top
 
   // STATUS CROSSING
   logic request_synchronized;
+  logic ring_reset_seen;
   logic request_open;
   logic take_snapshot;
   logic snapshot_clock;
@@ -290,14 +296,20 @@ module evb_ring_top
     .data_out (request_synchronized)
   );
 
+  // ring_in_reset rises between edges, so one register takes it for the status crossing,
+  // and the acknowledge and the snapshot decide from that register.
+  always_ff @(posedge clk) begin
+    ring_reset_seen <= ring_in_reset;
+  end
+
   assign request_open = request_synchronized != acknowledge;
-  assign take_snapshot = request_open && !core_reset && !ring_in_reset;
+  assign take_snapshot = request_open && !core_reset && !ring_reset_seen;
 
   // The acknowledge and the snapshot have no reset, so a capture left open by a core reset
   // is answered after it, and one answered before it is never reloaded while the ring
   // samples it. During a ring reset the acknowledge follows without a snapshot.
   always_ff @(posedge clk) begin
-    if (take_snapshot || ring_in_reset) begin
+    if (take_snapshot || ring_reset_seen) begin
       acknowledge <= request_synchronized;
     end
   end

@@ -58,15 +58,17 @@ signoff_step band_early signoff/evb_band.toml --early build/evb_band/results/sky
 step top_place make top-place
 step top_floorplan make top-check-floorplan
 signoff_step top_early signoff/evb_top.toml --early build/evb_top/results/sky130hd/evb_top/base/3_place.odb
+step supply_feeds make supply-feeds-check
 
 # OWN CHECKS ON BAD INPUTS
 step floorplan_bad_inputs make check-floorplan-test
+step feeds_bad_input make own-case-feeds
 
 wait $function_jobs
 
 # COUNT
 # Every step named above must have left a verdict, so a step that died unseen fails.
-expected="model_test band_function top_function eco1_sources eco1_function band_place band_floorplan band_early top_place top_floorplan top_early floorplan_bad_inputs"
+expected="model_test band_function top_function eco1_sources eco1_function band_place band_floorplan band_early top_place top_floorplan top_early supply_feeds floorplan_bad_inputs feeds_bad_input"
 passed=0
 failed=0
 failures=()

@@ -3,14 +3,27 @@
 OWN_BUILD := build/own
 OWN_CASES := tests/cases/own_checks
 
-.PHONY: own-checks flat-timing scan-shift four-state targets
+.PHONY: own-checks flat-timing scan-shift four-state targets supply-feeds supply-feeds-check
 
-own-checks: flat-timing scan-shift four-state targets
+own-checks: flat-timing scan-shift four-state targets supply-feeds-check
 
 # Each check's lines and verdict are kept in build/own/NAME.txt as well.
 flat-timing scan-shift four-state targets:
 	@mkdir -p $(OWN_BUILD)
 	set -o pipefail; bash scripts/$(subst -,_,$@).sh | tee $(OWN_BUILD)/$(subst -,_,$@).txt
+
+# SUPPLY FEEDS
+# Both top configurations feed every met5 strap at its two ends. supply-feeds writes
+# their tables from the top's floorplan, and supply-feeds-check fails when a table no
+# longer matches the straps.
+FEEDS_ODB ?= build/evb_top/results/sky130hd/evb_top/base/2_floorplan.odb
+
+supply-feeds:
+	bash scripts/supply_feeds.sh write $(FEEDS_ODB)
+
+supply-feeds-check:
+	@mkdir -p $(OWN_BUILD)
+	set -o pipefail; bash scripts/supply_feeds.sh check $(FEEDS_ODB) | tee $(OWN_BUILD)/supply_feeds.txt
 
 # BAD INPUTS
 # Every check must fail on its case with the named line. A case that needs the
@@ -30,10 +43,10 @@ define own_case
 endef
 
 .PHONY: own-checks-test own-case-flat-missing own-case-flat-unannotated own-case-flat-negative \
-  own-case-scan-stuck own-case-four-state own-case-latency own-case-ir
+  own-case-scan-stuck own-case-four-state own-case-latency own-case-ir own-case-feeds
 
 own-checks-test: own-case-flat-missing own-case-flat-unannotated own-case-flat-negative \
-  own-case-scan-stuck own-case-four-state own-case-latency own-case-ir
+  own-case-scan-stuck own-case-four-state own-case-latency own-case-ir own-case-feeds
 
 own-case-flat-missing:
 	$(call own_case,flat-missing,FAIL inputs: $(OWN_CASES)/no_band/layout/final.v is missing,env FLAT_BAND_DIR=$(OWN_CASES)/no_band FLAT_OUT=$(OWN_CASE_RUNS)/flat_missing bash scripts/flat_timing.sh)
@@ -65,3 +78,8 @@ own-case-latency:
 
 own-case-ir:
 	$(call own_case,ir,FAIL ir drop,env TARGETS_BAND_SIGNOFF=$(OWN_CASES)/ir_high/evb_band TARGETS_TOP_SIGNOFF=$(OWN_CASES)/ir_high/evb_top TARGETS_OUT=$(OWN_CASE_RUNS)/ir bash scripts/targets.sh)
+
+# The table of the top before the die was widened, whose east feeds stand 67 um inside
+# the straps' ends
+own-case-feeds:
+	$(call own_case,feeds,FAIL supply feeds,env FEEDS_CONFIGS=$(OWN_CASES)/stale_feeds.toml FEEDS_OUT=$(OWN_CASE_RUNS)/feeds bash scripts/supply_feeds.sh check $(FEEDS_ODB))

@@ -46,7 +46,7 @@ reason = "update and capture toggles from the ring, and the acknowledge toggle b
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_top.u_ring_flag_sync.release_stage1", "u_ring_top.u_ring_flag_sync.release_stage2"]
-reason = "ring_rst_n sets the core's ring-in-reset flag at once and is released through a two-stage evb_reset_sync on clk"
+reason = "ring_rst_n clears the two stages of u_ring_flag_sync at once, and their ring-in-reset flag is released two clk edges after ring_rst_n rises; the flag rises between edges, so only config_copy (the copy decision) and ring_reset_seen (the status decision) sample it; on ring_clk it clears u_ring_reset_sync, whose block only ring_block_seen and ring_clear_stage1 sample"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,87 +74,89 @@ reason = "lockup latches where a top scan chain passes between the core register
 # SUPPLY FEED
 # The chip's supply reaches the block from its core ring, which runs beside the west and
 # east die edges and joins every met5 strap at both ends. Each strap is fed there and
-# nowhere else, so the drop along the 4.2 mm straps is counted.
+# nowhere else, so the drop along the 4.27 mm straps is counted. The table is generated
+# from the top's floorplan by make supply-feeds (scripts/supply_feeds.tcl), and make
+# supply-feeds-check fails when it no longer matches the straps.
 [power.sources]
 VDD = [
-  ["met5", 6.0, 24.97], ["met5", 4203.4, 24.97],
-  ["met5", 6.0, 52.17], ["met5", 4203.4, 52.17],
-  ["met5", 6.0, 79.37], ["met5", 4203.4, 79.37],
-  ["met5", 6.0, 106.57], ["met5", 4203.4, 106.57],
-  ["met5", 6.0, 133.77], ["met5", 4203.4, 133.77],
-  ["met5", 6.0, 160.97], ["met5", 4203.4, 160.97],
-  ["met5", 6.0, 188.17], ["met5", 4203.4, 188.17],
-  ["met5", 6.0, 215.37], ["met5", 4203.4, 215.37],
-  ["met5", 6.0, 242.57], ["met5", 4203.4, 242.57],
-  ["met5", 6.0, 269.77], ["met5", 4203.4, 269.77],
-  ["met5", 6.0, 296.97], ["met5", 4203.4, 296.97],
-  ["met5", 6.0, 324.17], ["met5", 4203.4, 324.17],
-  ["met5", 6.0, 351.37], ["met5", 4203.4, 351.37],
-  ["met5", 6.0, 378.57], ["met5", 4203.4, 378.57],
-  ["met5", 6.0, 405.77], ["met5", 4203.4, 405.77],
-  ["met5", 6.0, 432.97], ["met5", 4203.4, 432.97],
-  ["met5", 6.0, 460.17], ["met5", 4203.4, 460.17],
-  ["met5", 6.0, 487.37], ["met5", 4203.4, 487.37],
-  ["met5", 6.0, 514.57], ["met5", 4203.4, 514.57],
-  ["met5", 6.0, 541.77], ["met5", 4203.4, 541.77],
-  ["met5", 6.0, 568.97], ["met5", 4203.4, 568.97],
-  ["met5", 6.0, 596.17], ["met5", 4203.4, 596.17],
-  ["met5", 6.0, 623.37], ["met5", 4203.4, 623.37],
-  ["met5", 6.0, 650.57], ["met5", 4203.4, 650.57],
-  ["met5", 6.0, 677.77], ["met5", 4203.4, 677.77],
-  ["met5", 6.0, 704.97], ["met5", 4203.4, 704.97],
-  ["met5", 6.0, 732.17], ["met5", 4203.4, 732.17],
-  ["met5", 6.0, 759.37], ["met5", 4203.4, 759.37],
-  ["met5", 6.0, 786.57], ["met5", 4203.4, 786.57],
-  ["met5", 6.0, 813.77], ["met5", 4203.4, 813.77],
-  ["met5", 6.0, 840.97], ["met5", 4203.4, 840.97],
-  ["met5", 6.0, 868.17], ["met5", 4203.4, 868.17],
-  ["met5", 6.0, 895.37], ["met5", 4203.4, 895.37],
-  ["met5", 6.0, 922.57], ["met5", 4203.4, 922.57],
-  ["met5", 6.0, 949.77], ["met5", 4203.4, 949.77],
-  ["met5", 6.0, 976.97], ["met5", 4203.4, 976.97],
-  ["met5", 6.0, 1004.17], ["met5", 4203.4, 1004.17],
-  ["met5", 6.0, 1031.37], ["met5", 4203.4, 1031.37],
-  ["met5", 6.0, 1058.57], ["met5", 4203.4, 1058.57],
+  ["met5", 6.00, 24.97], ["met5", 4270.16, 24.97],
+  ["met5", 6.00, 52.17], ["met5", 4270.16, 52.17],
+  ["met5", 6.00, 79.37], ["met5", 4270.16, 79.37],
+  ["met5", 6.00, 106.57], ["met5", 4270.16, 106.57],
+  ["met5", 6.00, 133.77], ["met5", 4270.16, 133.77],
+  ["met5", 6.00, 160.97], ["met5", 4270.16, 160.97],
+  ["met5", 6.00, 188.17], ["met5", 4270.16, 188.17],
+  ["met5", 6.00, 215.37], ["met5", 4270.16, 215.37],
+  ["met5", 6.00, 242.57], ["met5", 4270.16, 242.57],
+  ["met5", 6.00, 269.77], ["met5", 4270.16, 269.77],
+  ["met5", 6.00, 296.97], ["met5", 4270.16, 296.97],
+  ["met5", 6.00, 324.17], ["met5", 4270.16, 324.17],
+  ["met5", 6.00, 351.37], ["met5", 4270.16, 351.37],
+  ["met5", 6.00, 378.57], ["met5", 4270.16, 378.57],
+  ["met5", 6.00, 405.77], ["met5", 4270.16, 405.77],
+  ["met5", 6.00, 432.97], ["met5", 4270.16, 432.97],
+  ["met5", 6.00, 460.17], ["met5", 4270.16, 460.17],
+  ["met5", 6.00, 487.37], ["met5", 4270.16, 487.37],
+  ["met5", 6.00, 514.57], ["met5", 4270.16, 514.57],
+  ["met5", 6.00, 541.77], ["met5", 4270.16, 541.77],
+  ["met5", 6.00, 568.97], ["met5", 4270.16, 568.97],
+  ["met5", 6.00, 596.17], ["met5", 4270.16, 596.17],
+  ["met5", 6.00, 623.37], ["met5", 4270.16, 623.37],
+  ["met5", 6.00, 650.57], ["met5", 4270.16, 650.57],
+  ["met5", 6.00, 677.77], ["met5", 4270.16, 677.77],
+  ["met5", 6.00, 704.97], ["met5", 4270.16, 704.97],
+  ["met5", 6.00, 732.17], ["met5", 4270.16, 732.17],
+  ["met5", 6.00, 759.37], ["met5", 4270.16, 759.37],
+  ["met5", 6.00, 786.57], ["met5", 4270.16, 786.57],
+  ["met5", 6.00, 813.77], ["met5", 4270.16, 813.77],
+  ["met5", 6.00, 840.97], ["met5", 4270.16, 840.97],
+  ["met5", 6.00, 868.17], ["met5", 4270.16, 868.17],
+  ["met5", 6.00, 895.37], ["met5", 4270.16, 895.37],
+  ["met5", 6.00, 922.57], ["met5", 4270.16, 922.57],
+  ["met5", 6.00, 949.77], ["met5", 4270.16, 949.77],
+  ["met5", 6.00, 976.97], ["met5", 4270.16, 976.97],
+  ["met5", 6.00, 1004.17], ["met5", 4270.16, 1004.17],
+  ["met5", 6.00, 1031.37], ["met5", 4270.16, 1031.37],
+  ["met5", 6.00, 1058.57], ["met5", 4270.16, 1058.57],
 ]
 VSS = [
-  ["met5", 6.0, 21.67], ["met5", 4203.4, 21.67],
-  ["met5", 6.0, 48.87], ["met5", 4203.4, 48.87],
-  ["met5", 6.0, 76.07], ["met5", 4203.4, 76.07],
-  ["met5", 6.0, 103.27], ["met5", 4203.4, 103.27],
-  ["met5", 6.0, 130.47], ["met5", 4203.4, 130.47],
-  ["met5", 6.0, 157.67], ["met5", 4203.4, 157.67],
-  ["met5", 6.0, 184.87], ["met5", 4203.4, 184.87],
-  ["met5", 6.0, 212.07], ["met5", 4203.4, 212.07],
-  ["met5", 6.0, 239.27], ["met5", 4203.4, 239.27],
-  ["met5", 6.0, 266.47], ["met5", 4203.4, 266.47],
-  ["met5", 6.0, 293.67], ["met5", 4203.4, 293.67],
-  ["met5", 6.0, 320.87], ["met5", 4203.4, 320.87],
-  ["met5", 6.0, 348.07], ["met5", 4203.4, 348.07],
-  ["met5", 6.0, 375.27], ["met5", 4203.4, 375.27],
-  ["met5", 6.0, 402.47], ["met5", 4203.4, 402.47],
-  ["met5", 6.0, 429.67], ["met5", 4203.4, 429.67],
-  ["met5", 6.0, 456.87], ["met5", 4203.4, 456.87],
-  ["met5", 6.0, 484.07], ["met5", 4203.4, 484.07],
-  ["met5", 6.0, 511.27], ["met5", 4203.4, 511.27],
-  ["met5", 6.0, 538.47], ["met5", 4203.4, 538.47],
-  ["met5", 6.0, 565.67], ["met5", 4203.4, 565.67],
-  ["met5", 6.0, 592.87], ["met5", 4203.4, 592.87],
-  ["met5", 6.0, 620.07], ["met5", 4203.4, 620.07],
-  ["met5", 6.0, 647.27], ["met5", 4203.4, 647.27],
-  ["met5", 6.0, 674.47], ["met5", 4203.4, 674.47],
-  ["met5", 6.0, 701.67], ["met5", 4203.4, 701.67],
-  ["met5", 6.0, 728.87], ["met5", 4203.4, 728.87],
-  ["met5", 6.0, 756.07], ["met5", 4203.4, 756.07],
-  ["met5", 6.0, 783.27], ["met5", 4203.4, 783.27],
-  ["met5", 6.0, 810.47], ["met5", 4203.4, 810.47],
-  ["met5", 6.0, 837.67], ["met5", 4203.4, 837.67],
-  ["met5", 6.0, 864.87], ["met5", 4203.4, 864.87],
-  ["met5", 6.0, 892.07], ["met5", 4203.4, 892.07],
-  ["met5", 6.0, 919.27], ["met5", 4203.4, 919.27],
-  ["met5", 6.0, 946.47], ["met5", 4203.4, 946.47],
-  ["met5", 6.0, 973.67], ["met5", 4203.4, 973.67],
-  ["met5", 6.0, 1000.87], ["met5", 4203.4, 1000.87],
-  ["met5", 6.0, 1028.07], ["met5", 4203.4, 1028.07],
-  ["met5", 6.0, 1055.27], ["met5", 4203.4, 1055.27],
+  ["met5", 6.00, 21.67], ["met5", 4270.16, 21.67],
+  ["met5", 6.00, 48.87], ["met5", 4270.16, 48.87],
+  ["met5", 6.00, 76.07], ["met5", 4270.16, 76.07],
+  ["met5", 6.00, 103.27], ["met5", 4270.16, 103.27],
+  ["met5", 6.00, 130.47], ["met5", 4270.16, 130.47],
+  ["met5", 6.00, 157.67], ["met5", 4270.16, 157.67],
+  ["met5", 6.00, 184.87], ["met5", 4270.16, 184.87],
+  ["met5", 6.00, 212.07], ["met5", 4270.16, 212.07],
+  ["met5", 6.00, 239.27], ["met5", 4270.16, 239.27],
+  ["met5", 6.00, 266.47], ["met5", 4270.16, 266.47],
+  ["met5", 6.00, 293.67], ["met5", 4270.16, 293.67],
+  ["met5", 6.00, 320.87], ["met5", 4270.16, 320.87],
+  ["met5", 6.00, 348.07], ["met5", 4270.16, 348.07],
+  ["met5", 6.00, 375.27], ["met5", 4270.16, 375.27],
+  ["met5", 6.00, 402.47], ["met5", 4270.16, 402.47],
+  ["met5", 6.00, 429.67], ["met5", 4270.16, 429.67],
+  ["met5", 6.00, 456.87], ["met5", 4270.16, 456.87],
+  ["met5", 6.00, 484.07], ["met5", 4270.16, 484.07],
+  ["met5", 6.00, 511.27], ["met5", 4270.16, 511.27],
+  ["met5", 6.00, 538.47], ["met5", 4270.16, 538.47],
+  ["met5", 6.00, 565.67], ["met5", 4270.16, 565.67],
+  ["met5", 6.00, 592.87], ["met5", 4270.16, 592.87],
+  ["met5", 6.00, 620.07], ["met5", 4270.16, 620.07],
+  ["met5", 6.00, 647.27], ["met5", 4270.16, 647.27],
+  ["met5", 6.00, 674.47], ["met5", 4270.16, 674.47],
+  ["met5", 6.00, 701.67], ["met5", 4270.16, 701.67],
+  ["met5", 6.00, 728.87], ["met5", 4270.16, 728.87],
+  ["met5", 6.00, 756.07], ["met5", 4270.16, 756.07],
+  ["met5", 6.00, 783.27], ["met5", 4270.16, 783.27],
+  ["met5", 6.00, 810.47], ["met5", 4270.16, 810.47],
+  ["met5", 6.00, 837.67], ["met5", 4270.16, 837.67],
+  ["met5", 6.00, 864.87], ["met5", 4270.16, 864.87],
+  ["met5", 6.00, 892.07], ["met5", 4270.16, 892.07],
+  ["met5", 6.00, 919.27], ["met5", 4270.16, 919.27],
+  ["met5", 6.00, 946.47], ["met5", 4270.16, 946.47],
+  ["met5", 6.00, 973.67], ["met5", 4270.16, 973.67],
+  ["met5", 6.00, 1000.87], ["met5", 4270.16, 1000.87],
+  ["met5", 6.00, 1028.07], ["met5", 4270.16, 1028.07],
+  ["met5", 6.00, 1055.27], ["met5", 4270.16, 1055.27],
 ]
