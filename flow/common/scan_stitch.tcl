@@ -154,19 +154,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       return 0
     }}} [dict get $chain_members $chain]]
 
-  # A chain must not end on a synchronizer's first stage, which would then drive scan_out
-  # as well as the second stage. The last other flip-flop moves to the end instead.
-  set tail [llength $members]
-  while {$tail > 0 && [first_stage [[lindex $members $tail-1 1] getName]]} {
-    incr tail -1
-  }
-  if {$tail == 0} {
-    error "scan_stitch: chain $chain holds only synchronizer first stages"
-  }
-  if {$tail < [llength $members]} {
-    set moved [lindex $members $tail-1]
-    set members [lreplace $members $tail-1 $tail-1]
-    lappend members $moved
+  # A synchronizer's first stage must not end a chain or the run of its clock in it,
+  # because it would then drive scan_out or a lockup latch as well as the second stage.
+  # The run's last other flip-flop moves to the run's end instead.
+  set run_end [llength $members]
+  while {$run_end > 0} {
+    set run_domain [lindex $members $run_end-1 2]
+    set run_start $run_end
+    while {$run_start > 0 && [lindex $members $run_start-1 2] eq $run_domain} {
+      incr run_start -1
+    }
+    set tail $run_end
+    while {$tail > $run_start && [first_stage [[lindex $members $tail-1 1] getName]]} {
+      incr tail -1
+    }
+    if {$tail == $run_start} {
+      error "scan_stitch: chain $chain has a clock run of synchronizer first stages only"
+    }
+    if {$tail < $run_end} {
+      set moved [lindex $members $tail-1]
+      set members [linsert [lreplace $members $tail-1 $tail-1] $run_end-1 $moved]
+    }
+    set run_end $run_start
   }
 
   set port_index [expr {$first_chain + $chain}]
