@@ -32,15 +32,19 @@ test:
 # the own checks, so one run lists every miss, and the target fails at the end.
 SIGNOFF_MISSES := $(BUILD)/signoff/misses.txt
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves
+# the recorded figures.
+SIGNOFF_FLAGS ?=
+
 # The band's views read its sign-off extraction, so they follow its run.
 signoff-band: band-final
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/evb_band.toml --out $(BUILD)/signoff/evb_band || echo evb_band >> $(SIGNOFF_MISSES)
+	signoff run signoff/evb_band.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/evb_band || echo evb_band >> $(SIGNOFF_MISSES)
 	$(MAKE) band-views
 
 signoff-top: top-final
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/evb_top.toml --out $(BUILD)/signoff/evb_top || echo evb_top >> $(SIGNOFF_MISSES)
+	signoff run signoff/evb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/evb_top || echo evb_top >> $(SIGNOFF_MISSES)
 
 # The top runs in a make of its own, which finds the routed band views when it starts
 # and so builds on them instead of an early abstract. The base's own checks run beside

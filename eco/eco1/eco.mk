@@ -64,7 +64,7 @@ eco1-final: $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/1_2_yosys.v
 # SIGN-OFF AND OWN CHECKS ON THE ECO'D TOP
 signoff-eco1: eco1-final
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/evb_top_eco1.toml --out $(ECO1_SIGNOFF) || echo evb_top_eco1 >> $(ECO1_MISSES)
+	signoff run signoff/evb_top_eco1.toml $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF) || echo evb_top_eco1 >> $(ECO1_MISSES)
 
 ECO1_OWN := $(BUILD)/own/eco1
 
