@@ -4,7 +4,8 @@ Whetstone-EVB design review
 The plan was reviewed against the requirements by working concrete cases through
 it. Rows R1 to R9 come from the first round on the first plan, and rows S1 to S6
 from a second reading of the plan. Rows H1 and H2 come from reading the release 1.1
-hand-off, and rows E1 to E5 from the review of the plan for spare cells and ECO 1. Each row gives the failing case, its severity,
+hand-off, rows E1 to E5 from the review of the plan for spare cells and ECO 1, and rows
+A1 to A3 from reading the release 1.2 RTL and sign-off configurations for reset races. Each row gives the failing case, its severity,
 the fix that went into the specification and the bench run or flow run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -127,3 +128,18 @@ covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The spare spacing comes from the weakest spare output's capacitance and the slew limit. The flag is built in the group nearest the occupancy register, and one net from that group's inv_4 runs to the inv_4 of the group beside the write data bit, which feeds its mux. The receiving inverter's large input keeps the long net within the antenna rule without diodes.
      - electrical checks of ``evb_top_eco1`` at ss, and the ECO run record with each new net's load and slew
+   * - A1
+     - ``evt_valid`` and ``evt_first`` took the core reset as an asynchronous clear, which was set through the reset synchronizer the moment ``rst_n`` fell. With a word stalled, both outputs fell a few gate delays after ``rst_n``, inside the cycle, against the serializer's setup and hold.
+     - high
+     - The port registers clear synchronously. One register (``band_reset_register``) samples the synchronizer's output, so the bands, the configuration bus and the top enter reset at a ``clk`` edge, and ``evt_valid`` is low from the fourth edge after the fall.
+     - ``core_reset``, whose last rounds drop ``rst_n`` 10 ps after an edge and 0.2 ns before one with word 0 or word 3 stalled and with words flowing, and watch the port between edges (also alone as ``port_reset``)
+   * - A2
+     - ``ring_rst_n`` sets the ring-in-reset flag between edges, and the flag was sampled by ``config_copy`` and by the copy gate's latch for one copy, and by the acknowledge and the snapshot gate for one answer. A ring reset at the deciding edge could give the bands new trims with old global items, or part of the 16 global bits, and a core reset at the answering edge an acknowledge without its snapshot.
+     - high
+     - ``config_copy`` alone samples the flag and the global registers load one edge after it. ``ring_reset_seen`` takes the flag for the status crossing, and the core reset reaches the answer only through its register. The ring's block is registered before it gates the segments' requests.
+     - ``make race-tests`` (each sampler of a flag forced to either value at the deciding edge; the release 1.2 RTL splits the copy and tears the answer)
+   * - A3
+     - The top's sign-off configurations fed the met5 straps' east ends at x = 4,203.4 um, the core edge before the die was widened, 67 um inside the straps' ends, so the IR drop was computed on a shorter span than the integration notes promise.
+     - medium
+     - The feeds stand at both ends of every strap, written from the floorplan by ``make supply-feeds``, and ``make supply-feeds-check`` fails when a table no longer matches the straps.
+     - ``make supply-feeds-check`` in CI and the own checks, and the top's IR check

@@ -3,7 +3,7 @@
 OWN_BUILD := build/own
 OWN_CASES := tests/cases/own_checks
 
-.PHONY: own-checks flat-timing scan-shift four-state targets supply-feeds supply-feeds-check
+.PHONY: own-checks flat-timing scan-shift four-state targets supply-feeds supply-feeds-check race-tests
 
 own-checks: flat-timing scan-shift four-state targets supply-feeds-check
 
@@ -11,6 +11,12 @@ own-checks: flat-timing scan-shift four-state targets supply-feeds-check
 flat-timing scan-shift four-state targets:
 	@mkdir -p $(OWN_BUILD)
 	set -o pipefail; bash scripts/$(subst -,_,$@).sh | tee $(OWN_BUILD)/$(subst -,_,$@).txt
+
+# FORCED RACES
+# RTL only: each register that samples an asynchronously asserted flag takes either value
+# at the deciding edge, and a copy or a status answer must still be whole.
+race-tests:
+	bash scripts/race_tests.sh --out $(BUILD)/race
 
 # SUPPLY FEEDS
 # Both top configurations feed every met5 strap at its two ends. supply-feeds writes

@@ -8,7 +8,7 @@
 +  localparam int LAST_ROW_DELAY = 8;
 +  localparam int READOUT_ROWS = 3;            // capture register and two holding rows
 +  localparam int NEARLY_FULL_EVENTS = 160;
-   localparam int LATENCY_CYCLES = 17;
+   localparam int LATENCY_CYCLES = 18;
    localparam int LATENCY_LIMIT = 20;
    localparam int RESET_EDGES = 4;
 @@ -283,9 +287,19 @@
