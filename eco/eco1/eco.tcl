@@ -173,6 +173,17 @@ wire_input $data_mux A1 $flag_local
 wire_input $data_mux S $header_select
 [$data_mux findITerm X] connect $flagged_data
 
+# The flagged data net crosses to the SRAM's pin register, whose D pin has 0.126 um2 of
+# gate, and no diode may be added. An unused inv4 of the group nearest that register
+# joins the net as antenna load, and its output stays open.
+set data_registers [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isSequential] ? [$iterm getInst] : [continue]}}]
+if {[llength $data_registers] != 1} {
+  error "eco1: [llength $data_registers] registers load write_data\[19\]"
+}
+lassign [centre [lindex $data_registers 0]] x y
+set load_group [spare_group $x $y {inv4}]
+wire_input [$block findInst ${load_group}_inv4] A $flagged_data
+
 # NO BASE CHANGE
 # Every cell must keep its master and place. The spares' tie nets only lose pins.
 foreach inst [$block getInsts] {
