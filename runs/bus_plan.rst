@@ -1,7 +1,7 @@
 Bus plan as routed
 ==================
 
-Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2 run (commit 30f5ea3), on the base top and
+Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2.1 run (commit 762f1aa), on the base top and
 band that it routed, with flat timing of their sign-off netlists and parasitics in the
 functional mode at ss_100C_1v60 and ff_n40C_1v95.
 
@@ -39,8 +39,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.328 ss
-     - +0.508 ff
+     - +7.362 ss
+     - +0.494 ff
    * - result chain
      - band 2 to 3
      - 197
@@ -50,19 +50,19 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.357 ss
+     - +7.356 ss
      - +0.529 ff
    * - result chain
      - band 3 to top
      - 197
      - top region
-     - met1 27%, met2 21%, met3 50%, met4 2%, met5 1%
-     - 376.4
-     - 135.4
+     - met1 26%, met2 22%, met3 48%, met4 3%, met5 1%
+     - 404.1
+     - 139.2
      - flop
      - none, clock gate enable (1); 1 at the pin (196)
-     - +7.218 ss
-     - +0.191 ff
+     - +6.535 ss
+     - +0.329 ff
    * - presence
      - band 0 to 1
      - 33
@@ -73,7 +73,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
      - +4.848 ss
-     - +0.294 ff
+     - +0.295 ff
    * - presence
      - band 1 to 2
      - 33
@@ -83,8 +83,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.820 ss
-     - +0.273 ff
+     - +4.854 ss
+     - +0.259 ff
    * - presence
      - band 2 to 3
      - 33
@@ -94,7 +94,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.848 ss
+     - +4.846 ss
      - +0.294 ff
    * - presence
      - band 1 to 0
@@ -105,7 +105,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.757 ss
+     - +4.758 ss
      - +0.335 ff
    * - presence
      - band 2 to 1
@@ -116,8 +116,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.699 ss
-     - +0.325 ff
+     - +4.662 ss
+     - +0.337 ff
    * - presence
      - band 3 to 2
      - 33
@@ -127,8 +127,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.757 ss
-     - +0.335 ff
+     - +4.755 ss
+     - +0.334 ff
    * - adjacency
      - band 0 to 1
      - 8
@@ -149,8 +149,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.768 ss
-     - +0.623 ff
+     - +7.802 ss
+     - +0.610 ff
    * - adjacency
      - band 2 to 3
      - 8
@@ -160,7 +160,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.797 ss
+     - +7.795 ss
      - +0.644 ff
    * - adjacency
      - band 1 to 0
@@ -182,8 +182,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.093 ss
-     - +0.615 ff
+     - +7.055 ss
+     - +0.627 ff
    * - adjacency
      - band 3 to 2
      - 8
@@ -193,76 +193,65 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.150 ss
-     - +0.625 ff
+     - +7.148 ss
+     - +0.624 ff
    * - configuration
      - top to band 0
      - 18
      - south channel
-     - met1 82%, met2 2%, met3 16%, met4 <1%, met5 <1%
-     - 1746.4
-     - 1641.6
+     - met1 79%, met2 3%, met3 18%, met4 <1%
+     - 1701.1
+     - 1598.4
      - flop (17); logic (1)
      - 1 at the pin
-     - +6.927 ss
-     - +0.763 ff
+     - +6.517 ss
+     - +0.664 ff
    * - configuration
      - top to band 1
      - 18
      - south channel
-     - met1 82%, met2 3%, met3 16%, met4 <1%, met5 <1%
-     - 1201.9
-     - 1089.9
+     - met1 70%, met2 3%, met3 27%, met4 <1%
+     - 1144.0
+     - 1042.6
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.919 ss
-     - +0.524 ff
+     - +7.453 ss
+     - +0.456 ff
    * - configuration
      - top to band 2
      - 18
      - south channel
-     - met1 77%, met2 4%, met3 20%, met4 <1%, met5 <1%
-     - 652.6
-     - 537.4
+     - met1 69%, met2 6%, met3 25%, met4 <1%
+     - 596.7
+     - 495.0
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.951 ss
-     - +0.370 ff
+     - +8.527 ss
+     - +0.379 ff
    * - configuration
      - top to band 3
      - 18
      - south channel
-     - met1 28%, met2 21%, met3 45%, met4 2%, met5 4%
-     - 122.2
-     - 69.7
+     - met1 44%, met2 17%, met3 40%
+     - 169.2
+     - 100.1
      - flop (17); logic (1)
      - 1 at the pin
-     - +9.066 ss
-     - +0.327 ff
+     - +9.502 ss
+     - +0.170 ff
    * - ring serial
      - top to band 0
      - 1
-     - top region, south channel, channel 1/2
-     - met1 44%, met2 12%, met3 40%, met4 3%
-     - 4854.7
-     - 4854.7
+     - top region, south channel
+     - met1 36%, met2 13%, met3 50%, met4 <1%, met5 <1%
+     - 4773.9
+     - 4773.9
      - port
      - 144, ring segment
-     - +23.388 ss
-     - +1.813 ff
+     - +23.513 ss
+     - +1.757 ff
    * - ring serial
      - band 0 to 1
-     - 1
-     - south channel
-     - met1 98%, met2 2%
-     - 435.3
-     - 435.3
-     - flop
-     - 144, ring segment
-     - +45.219 ss
-     - +0.893 ff
-   * - ring serial
-     - band 1 to 2
      - 1
      - south channel
      - met1 96%, met2 4%
@@ -270,81 +259,92 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 444.1
      - flop
      - 144, ring segment
-     - +45.390 ss
-     - +0.801 ff
+     - +45.087 ss
+     - +0.940 ff
+   * - ring serial
+     - band 1 to 2
+     - 1
+     - south channel
+     - met1 96%, met2 4%
+     - 444.8
+     - 444.8
+     - flop
+     - 144, ring segment
+     - +45.471 ss
+     - +0.761 ff
    * - ring serial
      - band 2 to 3
      - 1
      - south channel
-     - met1 98%, met2 2%
-     - 437.3
-     - 437.3
+     - met1 79%, met2 11%, met3 10%
+     - 480.1
+     - 480.1
      - flop
      - 144, ring segment
-     - +45.190 ss
-     - +0.885 ff
+     - +45.091 ss
+     - +0.918 ff
    * - ring serial
      - band 3 to top
      - 1
      - top region, south channel
-     - met1 48%, met2 50%, met3 1%
-     - 686.6
-     - 686.6
+     - met1 18%, met2 53%, met3 27%, met4 2%
+     - 621.3
+     - 621.3
      - flop
      - 1 after logic
-     - +45.637 ss
-     - +0.869 ff
+     - +45.435 ss
+     - +0.865 ff
    * - ring controls
      - top to band 0
      - 4
-     - south channel
-     - met1 80%, met2 3%, met3 17%
-     - 1904.6
-     - 1859.4
+     - south channel, top region
+     - met1 71%, met2 4%, met3 25%
+     - 2126.8
+     - 2042.0
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.304 ss
-     - +0.770 ff
+     - +18.265 ss
+     - +0.905 ff
    * - ring controls
      - top to band 1
      - 4
-     - south channel
-     - met1 73%, met2 3%, met3 24%
-     - 1349.5
-     - 1307.0
+     - south channel, top region
+     - met1 65%, met2 4%, met3 31%
+     - 1563.1
+     - 1473.6
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +20.112 ss
-     - +0.562 ff
+     - +19.200 ss
+     - +0.730 ff
    * - ring controls
      - top to band 2
      - 4
-     - south channel
-     - met1 73%, met2 4%, met3 24%
-     - 806.0
-     - 754.9
+     - south channel, top region
+     - met1 44%, met2 6%, met3 49%
+     - 1011.1
+     - 927.6
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +21.165 ss
-     - +0.221 ff
+     - +20.369 ss
+     - +0.346 ff
    * - ring controls
      - top to band 3
      - 4
-     - south channel
-     - met1 80%, met2 5%, met3 15%
-     - 236.2
-     - 190.7
+     - south channel, top region
+     - met1 65%, met2 10%, met3 25%
+     - 419.9
+     - 363.0
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +21.122 ss
-     - +0.260 ff
+     - +20.344 ss
+     - +0.385 ff
    * - ring clock
      - top to band 0
      - 1
      - top region, south channel, channel 0/1, channel 2/3, channel 1/2
-     - met1 4%, met2 9%, met3 63%, met4 24%
-     - 6134.3
-     - 6134.3
+     - met1 6%, met2 20%, met3 43%, met4 13%, met5 18%
+     - 6157.0
+     - 6157.0
      - port
      - clock
      - clock
@@ -353,9 +353,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 1
      - 1
      - top region, south channel, channel 1/2, channel 2/3
-     - met1 4%, met2 9%, met3 62%, met4 25%
-     - 5393.1
-     - 5393.1
+     - met1 7%, met2 19%, met3 39%, met4 15%, met5 20%
+     - 5408.1
+     - 5408.1
      - port
      - clock
      - clock
@@ -364,9 +364,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 2
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 5%, met2 9%, met3 62%, met4 24%
-     - 6144.6
-     - 6144.6
+     - met1 12%, met2 12%, met3 38%, met4 21%, met5 18%
+     - 6155.5
+     - 6155.5
      - port
      - clock
      - clock
@@ -375,9 +375,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 3
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 5%, met2 1%, met3 70%, met4 24%
-     - 6212.6
-     - 6212.6
+     - met1 12%, met2 4%, met3 45%, met4 21%, met5 17%
+     - 6222.8
+     - 6222.8
      - port
      - clock
      - clock

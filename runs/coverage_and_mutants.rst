@@ -110,7 +110,10 @@ survivors 11 and 14. In the release run of 30f5ea3 it set 14 aside again and cau
 of 30, with survivor 11 alone. Which mutants sign-off sets aside by rule, without proof,
 differs between runs of the same draw (7, 14 and 22 on the base top in the first release
 1.2 run and in the run of 30f5ea3, 7 and 22 in the run of 63757ec), and we did not find
-what decides it.
+what decides it. In the release 1.2.1 run the base top's draw set 7 and 22 aside and
+caught 28 of 30 with survivors 11 and 14, the ECO draw set 7, 14 and 22 aside and caught
+28 of 30 with survivors 11 and 16, and the band's draw caught 26 of 30 with the survivors
+below. Every control draw was caught in full except the band's, at 18 of 20.
 
 Survivors of the ECO draw:
 

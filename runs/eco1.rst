@@ -27,6 +27,9 @@ The script finds the signals by register name and the spares by query:
   net broke the met2 antenna rule at the mux input (write data buffers record). The mux takes over every load of
   ``write_data[19]``, so the time row keeps priority over the column row over the header
   row, as in the RTL.
+- The mux's output net crosses to the SRAM's pin register ``u_sram/pin_data[19]``, whose
+  D pin has 0.126 um2 of gate. The unused inv_4 of the group nearest that register joins
+  the net as antenna load (0.99 um2 of gate), and its output stays open.
 - No cell is added, moved, resized or removed, and the script stops if one is. The
   spares' inputs leave their tie nets, and the used spares leave the set kept out of
   repair. The global router follows the edits from ``global_route -start_incremental``,
@@ -211,3 +214,34 @@ of the top moved by less than a picosecond.
 The first release 1.2 run, on the base without write data buffers, used spare_09 and
 spare_07 with the flag net from spare_09's buf_4 straight to the mux (355 um between
 the cells, 63 fF), rerouted 17 nets and failed only on the base's antenna net.
+
+Reset repair base
+-----------------
+
+On the top built again for the reset repair (release 1.2.1 record), the first ECO run
+picked spare_06 for the flag and spare_07, 85 um from the row select, for the mux. The
+mux's output then ran 380 um to ``u_sram/pin_data[19]``, and three rounds of jumper-only
+repair left the net over the met3 side-area rule:
+
+.. code-block:: text
+
+   Net: eco1_write_data_19
+     Pin:   u_sram/pin_data\[19\]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_2)
+       Layer: met3
+         Partial area ratio: 2862.09
+         Required ratio: 2771.60 (Side area) (VIOLATED)
+   Error: eco.tcl, 243 eco1: antenna findings remain on eco1_write_data_19
+
+No round inserted a jumper. Commit 762f1aa joins the
+input of spare_11's inv_4, 101 um from the register, to the net. The next run routed it
+with no antenna finding, and ``evb_top_eco1`` passed every check:
+
+.. code-block:: text
+
+   eco1: spare_11 is 101 um from (2692, 581) um
+   eco1: net eco1_write_data_19 from spare_07_mux2/X, 2 loads, 380 um between its cells
+   PASS  frozen       3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  goals        6 of 6 items passed
+           note: nets_rerouted = 21, with no bound
+   SIGNOFF PASS evb_top_eco1: 30 passed; not applicable: lock, rebuilt, faults, record

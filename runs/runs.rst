@@ -629,3 +629,53 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 121,336
      - release_1_2
+   * - top
+     - reset repair, first placement: crossings FAIL, ``u_request_sync.sync_stage1`` chained into a lockup latch; the scan stitch keeps first stages off the end of a clock's run
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_2_1
+   * - band
+     - release 1.2.1: placed again for the scan stitch change, SIGNOFF PASS, the netlist of release 1.2
+     - sign-off
+     - +0.106
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 264,579 (3,523 in spares)
+     - release_1_2_1
+   * - top
+     - release 1.2.1 (reset repair): SIGNOFF PASS; flat timing, scan shift, four-state, targets, supply feeds PASS; IR 0.718% with feeds at both strap ends
+     - sign-off
+     - +0.280
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 120,631
+     - release_1_2_1
+   * - top
+     - release 1.2.1, ECO 1, first pass: stopped on the met3 antenna rule of ``eco1_write_data_19`` (2,862 against 2,772), no jumper inserted
+     - ECO route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco1
+   * - top
+     - release 1.2.1, ECO 1 with an inv_4 as antenna load on the write data net: SIGNOFF PASS, 21 nets rerouted
+     - sign-off
+     - +0.282
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 120,631
+     - release_1_2_1
