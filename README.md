@@ -161,7 +161,7 @@ KLayout, Magic and Netgen, and the sky130A kit with its SRAM macros in `$PDK_ROO
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test command: model tests, bench, coverage and mutants of both levels, the patched bench of ECO 1, both levels through placement, early sign-off and floorplan checks |
+| `make test` | the CI test command: model tests, the forced races, bench, coverage and mutants of both levels, the patched bench of ECO 1, both levels through placement, early sign-off, and the floorplan and supply feed checks with their bad inputs |
 | `make band-place`, `make top-place` | each level through placement, spare cells included |
 | `make band-final`, `make band-views`, `make top-final` | routing, the repair on the routed database, GDS and the band's views for the top |
 | `make eco1-sources`, `make eco1-final`, `make signoff-eco1` | the patched copy, ECO 1 on the routed top with its GDS, and its sign-off |
