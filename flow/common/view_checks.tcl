@@ -35,10 +35,13 @@ if {![dict size $model]} {
 # against every check (setup, hold, recovery, removal, clock gating) with the derates.
 # Clock to output stays nominal, because the chip's own derates on the instance give its
 # late and early values. Paths under set_max_delay end as no check and are left out.
-# Setup is measured first. Hold follows with the data slews that view_hold_slews sets,
-# where the view defines it, since a slower edge at an input delays its data and so hides
-# hold misses. Where the view also lists view_hold_points, hold is measured once at each
-# of these slews and written as a table over the slew at the pin.
+# Without view_check_points, setup is measured at the slews that the view set, and hold
+# follows with the data slews that view_hold_slews sets, where the view defines it, since
+# a slower edge at an input delays its data and so hides hold misses. With
+# view_check_points, setup and hold are both measured once at each of these data slews,
+# which view_data_slews sets, and, with view_clock_points, at each of these clock slews,
+# which view_clock_slews sets. Each check is then written as a table over the slew at the
+# constrained pin (and the clock pin), which every placement of the view reads at its own.
 proc measure_checks {path_delay target} {
   global model
   upvar #0 $target measured
@@ -87,26 +90,40 @@ proc measure_checks {path_delay target} {
 }
 
 set measured {}
-measure_checks max measured
 set points {}
+set clock_points {}
 set tables {}
-if {[info exists view_hold_points]} {
-  set points $view_hold_points
-  foreach slew $points {
-    view_hold_slews $slew
-    set point_measured {}
-    measure_checks min point_measured
-    dict for {key value} $point_measured {
-      dict lappend tables $key $value
+if {[info exists view_check_points]} {
+  set points $view_check_points
+  if {[info exists view_clock_points]} {
+    set clock_points $view_clock_points
+  }
+  # Clock slews outside, data slews inside: a table's list runs over the data slews first.
+  foreach clock_slew [expr {[llength $clock_points] ? $clock_points : {{}}}] {
+    if {$clock_slew ne ""} {
+      view_clock_slews $clock_slew
+    }
+    foreach slew $points {
+      view_data_slews $slew
+      set point_measured {}
+      measure_checks max point_measured
+      measure_checks min point_measured
+      dict for {key value} $point_measured {
+        dict lappend tables $key $value
+      }
+      puts [format "view_checks: %d checks measured at data slew %s ns%s" [dict size $point_measured] \
+        $slew [expr {$clock_slew ne "" ? ", clock slew $clock_slew ns" : ""}]]
     }
   }
+  set size [expr {[llength $points] * max(1, [llength $clock_points])}]
   dict for {key values} $tables {
-    if {[llength $values] != [llength $points]} {
-      error "view_checks: $key measured at [llength $values] of [llength $points] slews"
+    if {[llength $values] != $size} {
+      error "view_checks: $key measured at [llength $values] of $size slew points"
     }
     dict set measured $key [lindex $values 0]
   }
 } else {
+  measure_checks max measured
   if {[llength [info procs view_hold_slews]]} {
     view_hold_slews
   }
@@ -114,9 +131,15 @@ if {[info exists view_hold_points]} {
 }
 
 # LIBERTY
-# A value is raised where the derated check needs more than the model states, never lowered.
+# A scalar is raised where the derated check needs more than the model states, never
+# lowered. A table holds the derated checks as measured, because the model's own value
+# holds only at the slews that the view set: a faster edge at the pin than those needs
+# less setup. The points where a table lies below the model's value are counted.
+set template [expr {[llength $clock_points] ? "check_slews" : "check_slew"}]
 set raised 0
 set kept 0
+set tabled 0
+set below 0
 set largest 0.0
 dict for {key value} $measured {
   if {![dict exists $model $key]} {
@@ -124,13 +147,31 @@ dict for {key value} $measured {
   }
   lassign [dict get $model $key] index written header
   if {[dict exists $tables $key]} {
-    set values [lmap point [dict get $tables $key] {expr {max($point, $written)}}]
+    set values [dict get $tables $key]
     set indent [lindex [regexp -inline {^\s*} [lindex $lines $index]] 0]
-    lset lines $header [string map {(scalar) (hold_slew)} [lindex $lines $header]]
-    lset lines $index [format {%sindex_1("%s");%s%svalues("%s");} $indent [join $points ", "] "\n" $indent \
-      [join [lmap point $values {format %.5f $point}] ", "]]
+    set rows {}
+    foreach slew $points {
+      lappend rows {}
+    }
+    foreach value_at $values {
+      set row [expr {[llength [join $rows]] % [llength $points]}]
+      lset rows $row [concat [lindex $rows $row] [format %.5f $value_at]]
+    }
+    set table [format {%sindex_1("%s");} $indent [join $points ", "]]
+    if {[llength $clock_points]} {
+      append table [format {%s%sindex_2("%s");} "\n" $indent [join $clock_points ", "]]
+    }
+    append table [format {%s%svalues(%s);} "\n" $indent \
+      [join [lmap row $rows {format {"%s"} [join $row ", "]}] ", "]]
+    lset lines $header [string map [list (scalar) ($template)] [lindex $lines $header]]
+    lset lines $index $table
+    foreach value_at $values {
+      if {$value_at < $written} {
+        incr below
+      }
+    }
     set largest [expr {max($largest, [tcl::mathfunc::max {*}$values] - $written)}]
-    incr raised
+    incr tabled
   } elseif {$value > $written} {
     lset lines $index [regsub {values\("[^"]*"\)} [lindex $lines $index] [format {values("%.5f")} $value]]
     set largest [expr {max($largest, $value - $written)}]
@@ -148,16 +189,32 @@ foreach key [dict keys $model] {
     lappend unmeasured $key
   }
 }
-puts [format "view_checks: %d constraints raised (at most %.3f ns), %d kept, %d without a check here%s" \
-  $raised $largest $kept [llength $unmeasured] [expr {[llength $unmeasured] ? ": [lrange $unmeasured 0 3]" : ""}]]
+set summary [format "view_checks: %d constraints raised, %d kept" $raised $kept]
+if {$tabled} {
+  append summary [format ", %d written as tables over %d slew points (%d points below the model)" \
+    $tabled [expr {[llength $points] * max(1, [llength $clock_points])}] $below]
+}
+append summary [format ", at most %.3f ns over the model, %d without a check here" $largest [llength $unmeasured]]
+if {[llength $unmeasured]} {
+  append summary ": [lrange $unmeasured 0 3]"
+}
+puts $summary
 
 if {[llength $points]} {
   set first [lsearch -regexp $lines {^\s*lu_table_template\(}]
   if {$first < 0} {
     error "view_checks: no lu_table_template in $view_lib"
   }
-  set lines [linsert $lines $first "  lu_table_template(hold_slew) \{" \
-    "    variable_1 : constrained_pin_transition;" "    index_1(\"[join $points {, }]\");" "  \}"]
+  set template_lines [list "  lu_table_template($template) \{" "    variable_1 : constrained_pin_transition;"]
+  if {[llength $clock_points]} {
+    lappend template_lines "    variable_2 : related_pin_transition;"
+  }
+  lappend template_lines "    index_1(\"[join $points {, }]\");"
+  if {[llength $clock_points]} {
+    lappend template_lines "    index_2(\"[join $clock_points {, }]\");"
+  }
+  lappend template_lines "  \}"
+  set lines [linsert $lines $first {*}$template_lines]
 }
 
 set channel [open $view_lib w]

@@ -141,8 +141,9 @@ band-final: $(BAND_RESULTS)/6_final.gds
 # VIEWS FOR THE TOP
 # Each Liberty view is written in a session with its corner alone, because with several
 # corners loaded the fast view takes the slow clock-to-output. A second session of the
-# corner raises the setup and hold values to the derated checks, which the model writer
-# leaves out. The views read the band's sign-off netlist and extraction, so they are
+# corner replaces the setup and hold values by the derated checks, which the model writer
+# leaves out, as tables over the pin slews. The three corners run side by side. The views
+# read the band's sign-off netlist and extraction, so they are
 # written after the band's sign-off run.
 BAND_VIEWS := $(BAND_WORK)/views
 BAND_SIGNOFF := $(abspath build/signoff/evb_band)
@@ -161,12 +162,15 @@ $(BAND_VIEW_FILES) &: $(BAND_RESULTS)/6_final.gds $(BAND_SIGNOFF)/layout/final.v
   $(addprefix flow/evb_band/,views.tcl view_load.tcl view_checks.tcl view_lef.tcl) \
   flow/common/view_checks.tcl flow/common/lef_antenna.tcl flow/common/port_registers.tcl $(BAND_SDC)
 	mkdir -p $(BAND_VIEWS)
-	for corner in $(BAND_VIEW_CORNERS); do \
-	  $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 6 flow/evb_band/views.tcl \
-	    > $(BAND_VIEWS)/$$corner.log 2>&1 || { tail -20 $(BAND_VIEWS)/$$corner.log; exit 1; }; \
-	  $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 6 flow/evb_band/view_checks.tcl \
-	    > $(BAND_VIEWS)/$${corner}_checks.log 2>&1 || { tail -20 $(BAND_VIEWS)/$${corner}_checks.log; exit 1; }; \
-	done
+	pids=; for corner in $(BAND_VIEW_CORNERS); do \
+	  { $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 4 flow/evb_band/views.tcl \
+	      > $(BAND_VIEWS)/$$corner.log 2>&1 || { tail -20 $(BAND_VIEWS)/$$corner.log; exit 1; }; \
+	    $(BAND_VIEW_ENV) EVB_VIEW_CORNER=$$corner openroad -no_init -exit -threads 4 flow/evb_band/view_checks.tcl \
+	      > $(BAND_VIEWS)/$${corner}_checks.log 2>&1 || { tail -20 $(BAND_VIEWS)/$${corner}_checks.log; exit 1; }; \
+	  } & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then rm -f $(BAND_VIEWS)/*.lib; exit 1; fi
 	$(BAND_VIEW_ENV) openroad -no_init -exit flow/evb_band/view_lef.tcl > $(BAND_VIEWS)/lef.log 2>&1 \
 	  || { tail -20 $(BAND_VIEWS)/lef.log; exit 1; }
 	cp $(BAND_RESULTS)/6_final.gds $(BAND_VIEWS)/evb_band.gds

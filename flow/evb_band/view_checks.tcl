@@ -5,22 +5,26 @@ set view_skipped {set_driving_cell set_input_delay set_output_delay}
 source flow/evb_band/view_load.tcl
 set_clock_uncertainty 0 [all_clocks]
 
-# HOLD OVER THE PIN SLEW
-# A top that drives a pin harder delivers its data sooner: on top route run 18 the top
-# drove ring_reset at 0.30 ns instead of 0.84, and the removal check into band 2's held
-# ring registers came out 0.105 ns short in flat timing while the view passed it. A single
-# fast edge at every pin fixed that but cost 0.205 ns at ring_capture in release 1.2,
-# because the top drives that pin at 0.34 to 0.61 ns at ss, differently in each band.
-# Hold is therefore measured with every data input at each of these slews, and each hold
-# constraint becomes a table that every band placement reads at its own slew. The points
-# span the slews that the top gave in the release 1.2 run (0.012 to 1.42 ns at ss).
-set view_hold_points [lindex {
+# CHECKS OVER THE PIN SLEWS
+# The top drives each band pin at a slew of its own, which differs from band to band and
+# from one top run to the next. A faster edge delivers the data sooner and needs more hold,
+# a slower one needs more setup. Setup and hold are therefore measured with every data
+# input at each of these slews and with both clock ports at each of the clock slews, and
+# each check becomes a table that every band placement reads at its own pin slews. The data
+# points span the slews that the top gave in the release 1.2 and 1.2.1 runs (0.008 to
+# 1.42 ns at ss), the clock points the clocks' (0.136 to 0.383 ns at ss).
+set view_check_points [lindex {
   {0.01 0.05 0.15 0.35 0.7 1.2 1.8}
   {0.01 0.04 0.1 0.22 0.45 0.8 1.2}
   {0.005 0.03 0.07 0.15 0.3 0.55 0.85}
 } $column]
+set view_clock_points [lindex {
+  {0.1 0.3 0.5}
+  {0.06 0.2 0.35}
+  {0.04 0.14 0.25}
+} $column]
 
-proc view_hold_slews {slew} {
+proc view_data_slews {slew} {
   set data {}
   foreach port [get_ports * -filter "direction == input"] {
     if {[get_name $port] ni {clk ring_clk}} {
@@ -28,6 +32,10 @@ proc view_hold_slews {slew} {
     }
   }
   set_input_transition $slew $data
+}
+
+proc view_clock_slews {slew} {
+  set_input_transition $slew [get_ports {clk ring_clk}]
 }
 
 # DERATED CHECKS

@@ -28,18 +28,18 @@ foreach command $view_skipped {
 set_propagated_clock [all_clocks]
 
 # PIN SLEWS
-# The model is scalar, so each arc holds for one slew at its pin. The views take the
+# The clock-to-output arcs and the port registers' insertion hold for one slew at each
+# clock port, and the model's own checks for one slew at each data pin. The views take the
 # largest slew that the top gives at each band pin, over the four bands, as
-# scripts/band_pin_slews.tcl reads them from the sign-off extraction of the ECO'd top in
-# the release 1.2 run (commit 63757ec). The hits take the median, because each has a
-# buffer beside its pin and only a few reach 0.18 ns at ss. With ideal slews the port
-# registers' insertion came out 0.08 ns short of flat timing at ss, and the setup of
-# ring_capture 0.24 ns short. Hold is written as a table over the slew (view_checks.tcl).
+# scripts/band_pin_slews.tcl reads them from the top's sign-off extraction in the release
+# 1.2.1 run (commit 762f1aa). With ideal slews the port registers' insertion came out
+# 0.08 ns short of flat timing at ss. Setup and hold are written as tables over the pin
+# slews (view_checks.tcl), so the top reads them at the slews it gives.
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set column [lsearch -exact $corners $corner]
 set clock_slews {
-  clk         {{0.184 0.135} {0.117 0.082} {0.085 0.058}}
-  ring_clk    {{0.329 0.270} {0.213 0.172} {0.149 0.117}}
+  clk         {{0.185 0.136} {0.117 0.083} {0.085 0.059}}
+  ring_clk    {{0.383 0.320} {0.251 0.206} {0.181 0.146}}
 }
 dict for {port slews} $clock_slews {
   lassign [lindex $slews $column] rise fall
@@ -52,16 +52,16 @@ set input_slews {
   result_in*      {0.544 0.311 0.208}
   presence_*_in*  {0.857 0.494 0.328}
   adjacent_*_in*  {0.490 0.278 0.187}
-  config_*        {1.023 0.635 0.421}
-  core_reset      {0.743 0.482 0.319}
-  ring_capture    {0.612 0.387 0.260}
-  ring_reset      {0.932 0.577 0.386}
-  ring_shift      {0.791 0.495 0.338}
-  ring_si         {0.797 0.489 0.338}
-  ring_update     {0.653 0.409 0.274}
-  scan_en         {0.966 0.594 0.398}
-  scan_in*        {0.124 0.073 0.050}
-  test_mode       {1.422 1.039 0.731}
+  config_*        {0.998 0.617 0.416}
+  core_reset      {0.874 0.535 0.361}
+  ring_capture    {0.861 0.540 0.364}
+  ring_reset      {0.813 0.512 0.343}
+  ring_shift      {0.872 0.545 0.365}
+  ring_si         {0.777 0.483 0.334}
+  ring_update     {0.829 0.529 0.355}
+  scan_en         {0.942 0.587 0.395}
+  scan_in*        {0.123 0.071 0.049}
+  test_mode       {1.189 0.863 0.605}
 }
 dict for {pattern slews} $input_slews {
   set_input_transition [lindex $slews $column] [get_ports $pattern]
