@@ -43,9 +43,11 @@ signoff_step() {
 (
   step model_test python3 tests/test_model.py
   step race_tests make race-tests
+  step flag_samplers make flag-samplers flag-samplers-test
   signoff_step band_function signoff/evb_band.toml --only lock,design,bench,coverage,mutants
   signoff_step top_function signoff/evb_top.toml --only lock,design,bench,coverage,mutants
   step eco1_sources make eco1-sources
+  step eco1_flag_samplers make flag-samplers-eco1
   signoff_step eco1_function signoff/evb_top_eco1.toml --only lock,design,bench
 ) &
 function_jobs=$!
@@ -69,7 +71,7 @@ wait $function_jobs
 
 # COUNT
 # Every step named above must have left a verdict, so a step that died unseen fails.
-expected="model_test race_tests band_function top_function eco1_sources eco1_function band_place band_floorplan band_early top_place top_floorplan top_early supply_feeds floorplan_bad_inputs feeds_bad_input"
+expected="model_test race_tests flag_samplers band_function top_function eco1_sources eco1_flag_samplers eco1_function band_place band_floorplan band_early top_place top_floorplan top_early supply_feeds floorplan_bad_inputs feeds_bad_input"
 passed=0
 failed=0
 failures=()

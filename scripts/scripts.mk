@@ -3,7 +3,8 @@
 OWN_BUILD := build/own
 OWN_CASES := tests/cases/own_checks
 
-.PHONY: own-checks flat-timing scan-shift four-state targets supply-feeds supply-feeds-check race-tests
+.PHONY: own-checks flat-timing scan-shift four-state targets supply-feeds supply-feeds-check race-tests \
+  flag-samplers flag-samplers-eco1 flag-samplers-test
 
 own-checks: flat-timing scan-shift four-state targets supply-feeds-check
 
@@ -17,6 +18,36 @@ flat-timing scan-shift four-state targets:
 # at the deciding edge, and a copy or a status answer must still be whole.
 race-tests:
 	bash scripts/race_tests.sh --out $(BUILD)/race
+
+# FLAG SAMPLERS
+# RTL only: every register that samples an asynchronously asserted flag, found in the
+# elaborated RTL, must stand in tb/flag_samplers.txt with its decision and its test, so
+# that the forced races cannot miss a sampler that a change adds. The bad input gives the
+# copy gate its release 1.2 enable, which samples the ring-in-reset flag beside
+# config_copy, and the check must name that gate.
+FLAG_CASE := $(BUILD)/flag_samplers_case
+
+flag-samplers:
+	bash scripts/flag_samplers.sh --out $(BUILD)/flag_samplers
+
+# The patched RTL of ECO 1, as make eco1-sources writes it
+flag-samplers-eco1:
+	bash scripts/flag_samplers.sh --rtl $(BUILD)/eco1/src --out $(BUILD)/eco1/flag_samplers
+
+flag-samplers-test:
+	rm -rf $(FLAG_CASE) && mkdir -p $(FLAG_CASE) && cp -r rtl $(FLAG_CASE)/
+	sed -i 's/\.enable    (config_copy || band_core_reset),/.enable    (copy_request || band_core_reset),/' \
+	  $(FLAG_CASE)/rtl/evb_ring_top.sv
+	@if cmp -s rtl/evb_ring_top.sv $(FLAG_CASE)/rtl/evb_ring_top.sv; then \
+	  echo "FAIL flag-samplers-test: the copy gate's enable was not found in rtl/evb_ring_top.sv"; exit 1; fi
+	@bash scripts/flag_samplers.sh --rtl $(FLAG_CASE) --out $(FLAG_CASE)/run > $(FLAG_CASE)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL u_ring_top.u_ring_flag_sync.release_stage2 -> u_ring_top.u_copy_gate.u_gate/GATE: samples the flag' $(FLAG_CASE)/run.log \
+	   && grep -q '^FLAG SAMPLERS FAIL: 6 samplers found, 5 listed, 1 differ' $(FLAG_CASE)/run.log; then \
+	  echo "PASS flag-samplers-test: the check fails on the second sampler of the copy decision"; \
+	else \
+	  cat $(FLAG_CASE)/run.log; echo "FAIL flag-samplers-test: the check did not fail as expected (exit $$status)"; exit 1; \
+	fi
 
 # SUPPLY FEEDS
 # Both top configurations feed every met5 strap at its two ends. supply-feeds writes
