@@ -137,7 +137,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - ``ring_rst_n`` sets the ring-in-reset flag between edges, and the flag was sampled by ``config_copy`` and by the copy gate's latch for one copy, and by the acknowledge and the snapshot gate for one answer. A ring reset at the deciding edge could give the bands new trims with old global items, or part of the 16 global bits, and a core reset at the answering edge an acknowledge without its snapshot.
      - high
      - ``config_copy`` alone samples the flag and the global registers load one edge after it. ``ring_reset_seen`` takes the flag for the status crossing, and the core reset reaches the answer only through its register. The ring's block is registered before it gates the segments' requests.
-     - ``make race-tests`` (each sampler of a flag forced to either value at the deciding edge; the release 1.2 RTL splits the copy and tears the answer)
+     - ``make race-tests`` (each sampler of a flag forced to either value at the deciding edge; the release 1.2 RTL splits the copy and tears the answer), and ``make flag-samplers`` (every register that samples a flag, found in the elaborated RTL, must stand in the table of samplers with its decision and its test; on the release 1.2 RTL it finds the copy gate, the acknowledge, the snapshot gate and the ring segments sampling the flags)
    * - A3
      - The top's sign-off configurations fed the met5 straps' east ends at x = 4,203.4 um, the core edge before the die was widened, 67 um inside the straps' ends, so the IR drop was computed on a shorter span than the integration notes promise.
      - medium

@@ -36,20 +36,18 @@ there lists every file with its level, corner, mode, commit and the run that mad
 Every Liberty view is written in a session of its own with one corner loaded, so the
 fast view carries the fast clock-to-output. The model writer leaves out timing derates,
 so a second session per corner raises each setup and hold value to the check with the
-5% derates. The band's views read its sign-off netlist and extraction. Their setup
-values are scalar, taken at the largest slew that the release 1.2 top gave each band
-pin over the four bands (0.18 ns at ``clk``, 0.05 ns at the hits and up to 1.42 ns at
-``test_mode`` at ss, read by scripts/band_pin_slews.tcl). Their hold values are tables over the slew at
-the pin (seven points, 0.01 to 1.8 ns at ss), so that each band placement takes its hold
-at the slew it is driven with, and a chip that drives a pin harder gets the larger hold
-value. ``make handoff-check`` times the top view in a chip-level session with the port
-budgets below and compares each port group with flat timing of the same corner, to
-20 ps in both directions. In the release 1.2.1 run every group agrees within 11 ps but
-the setup of the ring inputs at ss, where the view is 43 ps optimistic on 18.5 ns of
-slack. 37 ps of it come from the band views, because the release 1.2.1 top drives
-``ring_capture`` at up to 0.86 ns at ss and the views took 0.61 ns. Until the views are
-written with this top's slews, the ring inputs' setup at ss must be taken from the flat
-timing reports, and the miss stands in the project's pending list.
+5% derates. The band's views read its sign-off netlist and extraction. Their setup and
+hold values are tables over the slew at the data pin (seven points, 0.01 to 1.8 ns at ss)
+and the slew at the clock pin (three points, 0.1 to 0.5 ns at ss), so that each band
+placement takes its checks at the slews it is driven with: a chip that drives a pin
+harder gets the larger hold value, and one that drives it slower the larger setup value.
+Their clock-to-output arcs and the port registers' insertion are scalars, taken at the
+largest slews that the release 1.2.1 top gave each band clock pin over the four bands
+(0.185 ns at ``clk`` and 0.383 ns at ``ring_clk``, rising, at ss, read by
+scripts/band_pin_slews.tcl). ``make handoff-check`` times the top view in a chip-level
+session with the port budgets below and compares each port group with flat timing of the
+same corner, to 20 ps in both directions. In the release 1.2.2 run every group agrees
+within 8 ps at ss, tt and ff, and the band views alone within 3 ps.
 The check first reads the four handed-over SDCs with nothing but SDC commands defined.
 It fails on a file that sources another file, reads a Tcl or environment variable, calls
 any other command, or has an exception or case analysis without a comment right above
@@ -78,14 +76,14 @@ cell, and no file, variable or procedure of the tool is needed.
 
    * - file
      - mode
-     - reference registers (release 1.2.1 run)
+     - reference registers (release 1.2.2 run)
    * - ``evb_top/evb_top_func.sdc``
      - functional, ``scan_en`` and ``test_mode`` at 0
-     - ``u_ring_top/snapshot[43]$_DFF_P_`` for ``clk``, ``u_ring_top/segment[7]$_DFFE_PP0P_``
-       for ``ring_clk``
+     - ``u_ring_top/config_window_ticks[1]$_DFF_PP0_`` for ``clk``,
+       ``u_ring_top/segment[0]$_DFFE_PP1P_`` for ``ring_clk``
    * - ``evb_top/evb_top_shift.sdc``
      - scan shift, ``scan_en``, ``test_mode`` and both resets at 1
-     - ``u_ring_top/snapshot[28]$_DFF_P_``
+     - ``u_ring_top/config_window_ticks[3]$_DFF_PP0_``
    * - ``evb_band/evb_band_func.sdc``
      - functional, ``scan_en`` and ``test_mode`` at 0
      - ``u_slots/g_slot[0].slot_hit_time[7]$_DFF_P_`` for ``clk``,
@@ -103,9 +101,9 @@ at that level, at all three corners at once. Clock gates are not counted, and at
 neither are the bands and SRAMs, which are macros there. Sign-off chooses the register
 again for each corner, so its port slacks can differ from the hand-off's by the
 difference of the two registers' arrivals. The comment above the port delays in each
-file gives the mean and the reference arrival at every corner. In the release 1.2.1
-run, for ``clk`` at the top the two lie within 7 ps of each other, and for ``ring_clk``
-at the top within 181 ps, since its few registers spread further.
+file gives the mean and the reference arrival at every corner. In the release 1.2.2
+run, for ``clk`` at the top the two lie within 3 ps of each other, and for ``ring_clk``
+at the top within 167 ps, since its few registers spread further.
 
 The functional files hold ``scan_en`` at 0 as sign-off does. The flow's own setting,
 with ``scan_en`` free and its setup paths false, is for hold repair only. The comments of
@@ -118,7 +116,7 @@ and clock-gating checks, which OpenSTA leaves out unless they are enabled.
 ``make handoff`` reads each written SDC back at every corner, in a session like
 sign-off's, with the port delays moved to sign-off's own reference register of that
 corner. Every setup and hold slack must then equal sign-off's within 0.5 ps. In the
-release 1.2.1 run all of them do, for both levels and modes (20,058 checks a corner in
+release 1.2.2 run all of them do, for both levels and modes (20,058 checks a corner in
 the band's functional mode and 13,405 in the top's).
 
 Placement at the chip level

@@ -955,11 +955,11 @@ Bus plan
      - a port buffer in the strip
      - registered in the band
 
-The bus plan record in runs gives every hop as routed in the release 1.2 run, with its
+The bus plan record in runs gives every hop as routed in the release 1.2.2 run, with its
 longest and mean wire and the worst flat slack of its bits. The figures in this
-paragraph are from the release 1.1 run. Release 1.2 moved the slack of each hop on
-``clk`` by at most 0.284 ns, and that of the ring hops by up to 1.58 ns of their 50 ns
-period (least setup slack +4.699 ns at ss, least hold slack +0.191 ns at ff).
+paragraph are from the release 1.1 run. In the release 1.2.2 run the least setup slack is
++4.664 ns at ss on the presence hop from band 2 to band 1, and the least hold slack
++0.158 ns at ff on the configuration hop into band 3.
 Two points differ from the plan above. Inside the band the chain and presence feedthroughs also use met1 and met4
 (longest 588 um from the input pin to the station). In the south channel the router took
 met1 for most of the configuration wire (52 to 81% by hop) instead of met3. The least

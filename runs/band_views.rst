@@ -274,3 +274,61 @@ fewer inputs than a full one, so its check of the signed-off inputs was skipped.
   ff      ring inputs  hold          -0.057     +0.001          -0.057     +0.000
 
 The views feed the top's flow, so the release was run again on them (release record).
+
+Setup and hold over both pin slews
+----------------------------------
+
+In the release 1.2.1 run of commit 762f1aa, handoff-check failed on the setup of the ring
+inputs at ss, with the view optimistic:
+
+::
+
+  FAIL ss_100C_1v60 ring inputs: setup view 18.554 flat 18.511 (+0.043, on band views +0.037), hold view 2.287 flat 2.293 (-0.006, on band views +0.001) ns
+
+The worst path ran from ``ring_capture`` to a ring shift register of band 0. The band
+views' setup values were scalars at the largest slews of the release 1.2 top
+(``ring_capture`` 0.612 ns, ``ring_clk`` 0.329 ns rising, at ss), and that top drove
+them at 0.861 and 0.383 ns. A slower data edge needs more setup, a slower clock edge
+less, and both move with every top layout. Views written at the new slews would have
+fitted this one top and moved with the next.
+
+The derated check session now measures setup and hold alike at seven data slews (as the
+hold table did before) and three clock slews a corner, with both clock ports at one
+clock slew and every data input at one data slew, and writes each of the 3,076
+constraints as a table over ``constrained_pin_transition`` and
+``related_pin_transition``:
+
+::
+
+  corner  data slews (ns)                        clock slews (ns)
+  ss      0.01 0.05 0.15 0.35 0.7 1.2 1.8         0.1 0.3 0.5
+  tt      0.01 0.04 0.1 0.22 0.45 0.8 1.2         0.06 0.2 0.35
+  ff      0.005 0.03 0.07 0.15 0.3 0.55 0.85      0.04 0.14 0.25
+
+At ss the setup of a rising ``ring_capture`` runs from 1.721 ns (data 0.01, clock 0.1) to
+2.056 ns (data 1.8, clock 0.5) and 2.222 ns (data 1.8, clock 0.1): 0.043 ns less for
+every 0.1 ns of clock slew, because a slower clock edge reaches the band's registers
+later. Its hold rises by 0.047 ns for each 0.1 ns of clock slew. The scalar parts of the
+view, clock to output and the port registers' insertion, and the model's own values take
+the largest slews that the release 1.2.1 top gives (scripts/band_pin_slews.tcl). Each
+table is the derated check as measured; 17,009 of the 64,596 points at ss lie below the
+model's own nominal value, which holds only at those largest slews (13,860 at tt, 9,635
+at ff). The three corners now run side by side, four threads each, in 34 minutes,
+against 16 minutes one after the other for the single-variable hold tables.
+
+Trial on the release 1.2.1 layouts: the views written from that run's band sign-off, and
+handoff-check run with them in place of the handed-over band views. The top views had
+been written on the old band views, so the view column stays as it was, and the last
+column shows the band views alone:
+
+::
+
+  corner  group        check   bands-flat before  after
+  ss      ring inputs  setup         +0.037      +0.001
+  ss      ring inputs  hold          +0.001      +0.001
+  ss      hit inputs   setup         +0.004      +0.002
+  tt      ring inputs  setup         +0.008      +0.002
+  ff      ring inputs  setup         -0.007      +0.001
+
+Every group of every corner came within 2 ps in that column. The views feed the top's
+flow, so the release was run again on them (release 1.2.2 record).

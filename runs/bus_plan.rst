@@ -1,7 +1,7 @@
 Bus plan as routed
 ==================
 
-Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2.1 run (commit 762f1aa), on the base top and
+Written by ``make bus-plan`` (scripts/bus_plan.tcl) in the release 1.2.2 run (commit b927740), on the base top and
 band that it routed, with flat timing of their sign-off netlists and parasitics in the
 functional mode at ss_100C_1v60 and ff_n40C_1v95.
 
@@ -28,8 +28,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.357 ss
-     - +0.530 ff
+     - +7.359 ss
+     - +0.529 ff
    * - result chain
      - band 1 to 2
      - 197
@@ -39,30 +39,30 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.362 ss
-     - +0.494 ff
+     - +7.360 ss
+     - +0.495 ff
    * - result chain
      - band 2 to 3
      - 197
      - channel 2/3
      - met3
-     - 22.0
+     - 23.4
      - 20.8
      - flop
      - 1, feedthrough
-     - +7.356 ss
+     - +7.355 ss
      - +0.529 ff
    * - result chain
      - band 3 to top
      - 197
      - top region
-     - met1 26%, met2 22%, met3 48%, met4 3%, met5 1%
-     - 404.1
-     - 139.2
+     - met1 26%, met2 20%, met3 51%, met4 2%, met5 1%
+     - 437.4
+     - 151.6
      - flop
      - none, clock gate enable (1); 1 at the pin (196)
-     - +6.535 ss
-     - +0.329 ff
+     - +6.857 ss
+     - +0.322 ff
    * - presence
      - band 0 to 1
      - 33
@@ -72,8 +72,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.848 ss
-     - +0.295 ff
+     - +4.850 ss
+     - +0.294 ff
    * - presence
      - band 1 to 2
      - 33
@@ -83,8 +83,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.854 ss
-     - +0.259 ff
+     - +4.851 ss
+     - +0.260 ff
    * - presence
      - band 2 to 3
      - 33
@@ -94,7 +94,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.846 ss
+     - +4.845 ss
      - +0.294 ff
    * - presence
      - band 1 to 0
@@ -105,7 +105,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.758 ss
+     - +4.756 ss
      - +0.335 ff
    * - presence
      - band 2 to 1
@@ -116,8 +116,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.662 ss
-     - +0.337 ff
+     - +4.664 ss
+     - +0.336 ff
    * - presence
      - band 3 to 2
      - 33
@@ -127,7 +127,7 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.8
      - flop
      - 1, feedthrough (22); none, clock gate enable (1); 1 after logic (10)
-     - +4.755 ss
+     - +4.757 ss
      - +0.334 ff
    * - adjacency
      - band 0 to 1
@@ -138,8 +138,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.796 ss
-     - +0.645 ff
+     - +7.798 ss
+     - +0.644 ff
    * - adjacency
      - band 1 to 2
      - 8
@@ -149,8 +149,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.802 ss
-     - +0.610 ff
+     - +7.799 ss
+     - +0.611 ff
    * - adjacency
      - band 2 to 3
      - 8
@@ -160,8 +160,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.795 ss
-     - +0.644 ff
+     - +7.794 ss
+     - +0.645 ff
    * - adjacency
      - band 1 to 0
      - 8
@@ -171,8 +171,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.151 ss
-     - +0.624 ff
+     - +7.149 ss
+     - +0.625 ff
    * - adjacency
      - band 2 to 1
      - 8
@@ -182,8 +182,8 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.055 ss
-     - +0.627 ff
+     - +7.058 ss
+     - +0.626 ff
    * - adjacency
      - band 3 to 2
      - 8
@@ -193,158 +193,158 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - 20.7
      - flop
      - 1 after logic
-     - +7.148 ss
-     - +0.624 ff
+     - +7.150 ss
+     - +0.623 ff
    * - configuration
      - top to band 0
      - 18
      - south channel
-     - met1 79%, met2 3%, met3 18%, met4 <1%
-     - 1701.1
-     - 1598.4
+     - met1 80%, met2 2%, met3 15%, met4 <1%, met5 2%
+     - 1692.0
+     - 1565.7
      - flop (17); logic (1)
      - 1 at the pin
-     - +6.517 ss
-     - +0.664 ff
+     - +7.102 ss
+     - +0.671 ff
    * - configuration
      - top to band 1
      - 18
      - south channel
-     - met1 70%, met2 3%, met3 27%, met4 <1%
-     - 1144.0
-     - 1042.6
+     - met1 72%, met2 3%, met3 22%, met4 <1%, met5 3%
+     - 1149.2
+     - 1010.3
      - flop (17); logic (1)
      - 1 at the pin
-     - +7.453 ss
-     - +0.456 ff
+     - +7.987 ss
+     - +0.431 ff
    * - configuration
      - top to band 2
      - 18
      - south channel
-     - met1 69%, met2 6%, met3 25%, met4 <1%
-     - 596.7
-     - 495.0
+     - met1 65%, met2 5%, met3 25%, met4 <1%, met5 6%
+     - 596.9
+     - 462.3
      - flop (17); logic (1)
      - 1 at the pin
-     - +8.527 ss
-     - +0.379 ff
+     - +8.993 ss
+     - +0.252 ff
    * - configuration
      - top to band 3
      - 18
      - south channel
-     - met1 44%, met2 17%, met3 40%
-     - 169.2
-     - 100.1
+     - met1 47%, met2 12%, met3 38%, met4 <1%, met5 3%
+     - 199.9
+     - 123.0
      - flop (17); logic (1)
      - 1 at the pin
-     - +9.502 ss
-     - +0.170 ff
+     - +9.436 ss
+     - +0.158 ff
    * - ring serial
      - top to band 0
      - 1
      - top region, south channel
-     - met1 36%, met2 13%, met3 50%, met4 <1%, met5 <1%
-     - 4773.9
-     - 4773.9
+     - met1 53%, met2 6%, met3 34%, met4 7%, met5 <1%
+     - 4770.4
+     - 4770.4
      - port
      - 144, ring segment
-     - +23.513 ss
-     - +1.757 ff
+     - +23.914 ss
+     - +1.659 ff
    * - ring serial
      - band 0 to 1
      - 1
      - south channel
-     - met1 96%, met2 4%
-     - 444.1
-     - 444.1
+     - met1 93%, met2 7%
+     - 457.0
+     - 457.0
      - flop
      - 144, ring segment
-     - +45.087 ss
-     - +0.940 ff
+     - +45.103 ss
+     - +0.931 ff
    * - ring serial
      - band 1 to 2
      - 1
      - south channel
-     - met1 96%, met2 4%
-     - 444.8
-     - 444.8
+     - met1 <1%, met2 3%, met3 96%
+     - 439.0
+     - 439.0
      - flop
      - 144, ring segment
-     - +45.471 ss
-     - +0.761 ff
+     - +45.487 ss
+     - +0.793 ff
    * - ring serial
      - band 2 to 3
      - 1
      - south channel
-     - met1 79%, met2 11%, met3 10%
-     - 480.1
-     - 480.1
+     - met1 28%, met2 11%, met3 61%
+     - 479.8
+     - 479.8
      - flop
      - 144, ring segment
-     - +45.091 ss
-     - +0.918 ff
+     - +45.084 ss
+     - +0.926 ff
    * - ring serial
      - band 3 to top
      - 1
      - top region, south channel
-     - met1 18%, met2 53%, met3 27%, met4 2%
-     - 621.3
-     - 621.3
+     - met1 49%, met2 51%
+     - 779.6
+     - 779.6
      - flop
      - 1 after logic
-     - +45.435 ss
-     - +0.865 ff
+     - +45.885 ss
+     - +0.781 ff
    * - ring controls
      - top to band 0
      - 4
-     - south channel, top region
-     - met1 71%, met2 4%, met3 25%
-     - 2126.8
-     - 2042.0
+     - south channel
+     - met1 72%, met2 4%, met3 25%
+     - 2031.7
+     - 1980.1
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +18.265 ss
-     - +0.905 ff
+     - +18.538 ss
+     - +0.826 ff
    * - ring controls
      - top to band 1
      - 4
-     - south channel, top region
-     - met1 65%, met2 4%, met3 31%
-     - 1563.1
-     - 1473.6
+     - south channel
+     - met1 63%, met2 3%, met3 34%
+     - 1459.2
+     - 1410.5
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +19.200 ss
-     - +0.730 ff
+     - +19.524 ss
+     - +0.610 ff
    * - ring controls
      - top to band 2
      - 4
-     - south channel, top region
-     - met1 44%, met2 6%, met3 49%
-     - 1011.1
-     - 927.6
+     - south channel
+     - met1 57%, met2 4%, met3 38%
+     - 915.6
+     - 862.7
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +20.369 ss
-     - +0.346 ff
+     - +20.472 ss
+     - +0.315 ff
    * - ring controls
      - top to band 3
      - 4
-     - south channel, top region
-     - met1 65%, met2 10%, met3 25%
-     - 419.9
-     - 363.0
+     - south channel
+     - met1 95%, met2 5%
+     - 326.0
+     - 292.7
      - logic
      - none, asynchronous reset (1); none, clock gate enable (3)
-     - +20.344 ss
-     - +0.385 ff
+     - +20.398 ss
+     - +0.365 ff
    * - ring clock
      - top to band 0
      - 1
      - top region, south channel, channel 0/1, channel 2/3, channel 1/2
-     - met1 6%, met2 20%, met3 43%, met4 13%, met5 18%
-     - 6157.0
-     - 6157.0
+     - met1 9%, met2 21%, met3 59%, met4 12%
+     - 6097.6
+     - 6097.6
      - port
      - clock
      - clock
@@ -353,9 +353,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 1
      - 1
      - top region, south channel, channel 1/2, channel 2/3
-     - met1 7%, met2 19%, met3 39%, met4 15%, met5 20%
-     - 5408.1
-     - 5408.1
+     - met1 10%, met2 20%, met3 56%, met4 13%
+     - 5365.6
+     - 5365.6
      - port
      - clock
      - clock
@@ -364,9 +364,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 2
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 12%, met2 12%, met3 38%, met4 21%, met5 18%
-     - 6155.5
-     - 6155.5
+     - met1 9%, met2 21%, met3 58%, met4 12%
+     - 6107.5
+     - 6107.5
      - port
      - clock
      - clock
@@ -375,9 +375,9 @@ functional mode at ss_100C_1v60 and ff_n40C_1v95.
      - top to band 3
      - 1
      - top region, south channel, channel 2/3, channel 1/2
-     - met1 12%, met2 4%, met3 45%, met4 21%, met5 17%
-     - 6222.8
-     - 6222.8
+     - met1 13%, met2 8%, met3 63%, met4 16%
+     - 6133.6
+     - 6133.6
      - port
      - clock
      - clock

@@ -113,7 +113,8 @@ differs between runs of the same draw (7, 14 and 22 on the base top in the first
 what decides it. In the release 1.2.1 run the base top's draw set 7 and 22 aside and
 caught 28 of 30 with survivors 11 and 14, the ECO draw set 7, 14 and 22 aside and caught
 28 of 30 with survivors 11 and 16, and the band's draw caught 26 of 30 with the survivors
-below. Every control draw was caught in full except the band's, at 18 of 20.
+below. Every control draw was caught in full except the band's, at 18 of 20. The release
+1.2.2 run gave the same counts, survivors and mutants set aside on all three draws.
 
 Survivors of the ECO draw:
 

@@ -245,3 +245,20 @@ with no antenna finding, and ``evb_top_eco1`` passed every check:
    PASS  goals        6 of 6 items passed
            note: nets_rerouted = 21, with no bound
    SIGNOFF PASS evb_top_eco1: 30 passed; not applicable: lock, rebuilt, faults, record
+
+Band view base
+--------------
+
+On the top built again on the band views with check tables (release 1.2.2 record), ECO
+1 ran in one pass. It picked spare_06 for the flag, spare_07 for the mux and spare_10's
+inv_4 as the write data net's antenna load, and no antenna finding remained:
+
+.. code-block:: text
+
+   eco1: spare_06 is 89 um from (2449, 426) um
+   eco1: spare_07 is 65 um from (2386, 529) um
+   eco1: spare_10 is 73 um from (2719, 592) um
+   eco1: net eco1_nearly_full_inverted from spare_06_inv4/Y, 1 loads, 221 um between its cells
+   eco1: net eco1_write_data_19 from spare_07_mux2/X, 2 loads, 331 um between its cells
+           note: nets_rerouted = 19, with no bound
+   SIGNOFF PASS evb_top_eco1: 31 passed; not applicable: rebuilt, faults, record

@@ -679,3 +679,33 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 120,631
      - release_1_2_1
+   * - band
+     - views with setup and hold as tables over the data and clock pin slews, on the release 1.2.1 layouts: the band views' share of handoff-check's ring input setup at ss +0.037 to +0.001 ns
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - band_views
+   * - top
+     - release 1.2.2 (top on the band views with check tables): SIGNOFF PASS; flat timing, scan shift, four-state, targets, supply feeds PASS; handoff-check PASS, every group within 8 ps
+     - sign-off
+     - +0.333
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 120,308
+     - release_1_2_2
+   * - top
+     - release 1.2.2, ECO 1: SIGNOFF PASS, 19 nets rerouted
+     - sign-off
+     - +0.333
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 120,308
+     - release_1_2_2
