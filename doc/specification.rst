@@ -434,7 +434,8 @@ configuration copies to their defaults.
   acknowledge, so the core answers it with a fresh snapshot, whatever the toggles'
   parity. A capture answered before the reset is not answered again, so the ring
   never samples a snapshot that is being reloaded.
-* While the core is in reset, ``evt_valid`` is low and ``evt_ready`` and the hit
+* ``evt_valid`` is low from the edge after the core enters reset until the first
+  record after it, and while the core is in reset ``evt_ready`` and the hit
   inputs are ignored. A record partly transferred is abandoned; the next word
   sent is word 0 of a record, with ``evt_first`` high.
 
