@@ -6,7 +6,7 @@ OWN_CASES := tests/cases/own_checks
 .PHONY: own-checks flat-timing scan-shift four-state targets supply-feeds supply-feeds-check race-tests \
   flag-samplers flag-samplers-eco1 flag-samplers-test
 
-own-checks: flat-timing scan-shift four-state targets supply-feeds-check
+own-checks: flat-timing scan-shift four-state targets supply-feeds-check gds-antenna
 
 # Each check's lines and verdict are kept in build/own/NAME.txt as well.
 flat-timing scan-shift four-state targets:
@@ -120,3 +120,43 @@ own-case-ir:
 # the straps' ends
 own-case-feeds:
 	$(call own_case,feeds,FAIL supply feeds,env FEEDS_CONFIGS=$(OWN_CASES)/stale_feeds.toml FEEDS_OUT=$(OWN_CASE_RUNS)/feeds bash scripts/supply_feeds.sh check $(FEEDS_ODB))
+
+# GDS ANTENNAS
+# check_antennas, and so sign-off's antenna check, sees behind a macro's pin only the
+# figures of its LEF, never the metal and the gates inside the macro. This check reads the
+# whole GDS, the bands and SRAMs included, one metal layer at a time (see the script).
+# Misses are named by the top-level nets whose wires they touch, from the routed DEF.
+GDS_ANTENNA_TLEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+GDS_ANTENNA_LEFS := $(GDS_ANTENNA_TLEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  build/evb_top/band_views/evb_band.lef build/evb_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+GDS_ANTENNA = $(PYTHON_EXE) scripts/gds_antenna.py --tlef $(GDS_ANTENNA_TLEF) $(addprefix --lef ,$(GDS_ANTENNA_LEFS))
+
+.PHONY: gds-antenna gds-antenna-eco1 gds-antenna-test
+
+gds-antenna:
+	@mkdir -p $(OWN_BUILD)
+	set -o pipefail; $(GDS_ANTENNA) --gds build/evb_top/results/sky130hd/evb_top/base/6_final.gds --top evb_top \
+	  --def build/evb_top/results/sky130hd/evb_top/base/6_final.def --report $(OWN_BUILD)/gds_antenna.rpt \
+	  | tee $(OWN_BUILD)/gds_antenna.txt
+
+gds-antenna-eco1:
+	@mkdir -p $(OWN_BUILD)/eco1
+	set -o pipefail; $(GDS_ANTENNA) --gds build/evb_top/results/sky130hd/evb_top/eco1/6_final.gds --top evb_top \
+	  --def build/evb_top/results/sky130hd/evb_top/eco1/6_final.def --report $(OWN_BUILD)/eco1/gds_antenna.rpt \
+	  | tee $(OWN_BUILD)/eco1/gds_antenna.txt
+
+# The bad input: a macro with three gates behind met3 wires that continue at the top (see
+# scripts/gds_antenna_case.py). Two nets must fail on met3 against 400, one only through the
+# metal inside the macro and one whose driver joins through met4, and the third must pass.
+gds-antenna-test:
+	@mkdir -p $(OWN_CASE_RUNS)
+	$(PYTHON_EXE) scripts/gds_antenna_case.py $(OWN_CASE_RUNS)/gds_antenna_case.gds
+	@log=$(OWN_CASE_RUNS)/gds_antenna.log; \
+	$(PYTHON_EXE) scripts/gds_antenna.py --tlef $(GDS_ANTENNA_TLEF) --gds $(OWN_CASE_RUNS)/gds_antenna_case.gds \
+	  --top top --report $(OWN_CASE_RUNS)/gds_antenna.rpt > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^MISS met3 ratio 1979 against 400:' $$log) -eq 2 ] \
+	   && [ $$(grep -c '^MISS' $$log) -eq 2 ] && grep -q '^GDS ANTENNA FAIL: 2 nets over the limit' $$log; then \
+	  echo "PASS gds-antenna-test: $$(grep -m1 '^GDS ANTENNA FAIL' $$log)"; \
+	else \
+	  cat $$log; echo "FAIL gds-antenna-test: the check did not fail as expected (exit $$status)"; exit 1; \
+	fi

@@ -78,6 +78,7 @@ own-checks-eco1:
 	  bash scripts/four_state.sh | tee $(ECO1_OWN)/four_state.txt
 	set -o pipefail; env TARGETS_TOP_DB=$(ECO1_RESULTS)/6_final.odb TARGETS_TOP_SIGNOFF=$(ECO1_SIGNOFF) \
 	  TARGETS_OUT=$(ECO1_OWN)/targets bash scripts/targets.sh | tee $(ECO1_OWN)/targets.txt
+	$(MAKE) gds-antenna-eco1
 
 # Load and slew of every net that the ECO added, at ss on the sign-off extraction
 eco1-nets:
