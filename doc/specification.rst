@@ -633,6 +633,17 @@ Bands route on met1 to met4 and carry their supply straps on met4 as pins. The t
 routes on met1 to met5, and its met5 grid runs over the whole die with a signal
 obstruction over every band.
 
+Every signal pin of the band but the clocks has its port buffer (a buf_2) beside it:
+after global placement each one moves to its pin and is legalized there. A net that
+crosses the band's edge so has only a few micrometres of metal inside the band, and its
+antenna ratio is decided at the level above, where the router and check_antennas see
+its metal. The band's LEF gives each input the gate area of its buffer, and each output
+the diffusion area of its driver only where the net inside stays on the pin's layer or
+below it, since a driver counts only from the metal that joins it. An input with no gate
+figure would get 0.06 um2, the gate area that the SRAM LEF copies give each input pin.
+The GDS antenna check reads the whole GDS, the metal and gates inside the bands and
+SRAMs included, which check_antennas cannot see.
+
 The south channel carries at most 28 nets along its length (at band 1) on met3,
 against about 60 usable tracks of the 80 that 54.4 um gives.
 

@@ -8,7 +8,8 @@ judged on part of its metal. This check reads the GDS flat across the hierarchy 
 For each metal layer L from li1 to met5 it extracts the nets as they stand once L is
 made: diffusion, poly and every layer up to L, joined by their contacts and vias. A gate
 is poly over diffusion; a driver or diode is source or drain diffusion, and it counts
-only on the nets that it joins through layers up to L. For each such net with a gate,
+only on the nets that it joins through layers up to L. A net joined to a well or
+substrate tap, a supply, is tied to the body and is left out. For each other net with a gate,
 the side area of its L metal (perimeter times the layer's thickness) over its gate area
 must not exceed the technology LEF's ANTENNADIFFSIDEAREARATIO at the net's diffusion
 area (its first point where there is none). Thickness and limits are read from the
@@ -22,6 +23,7 @@ top-level nets whose wires it touches. The exit status is 1 on any miss, and 2 w
 check cannot run.
 """
 import argparse
+import multiprocessing
 import re
 import sys
 import time
@@ -126,6 +128,86 @@ def def_net_shapes(def_path, lefs, metal):
     return shapes, names
 
 
+def check_layer(job):
+    """Extracts the GDS as it stands once one metal layer is made, and measures every net
+    with a gate on that layer. Runs in a process of its own and returns plain data: the
+    count of gated nets, the worst ratio and each miss with its polygons."""
+    gds, top_name, metal, tech, margin = job
+    layout = kdb.Layout()
+    layout.read(gds)
+    top = layout.cell(top_name)
+    l2n = kdb.LayoutToNetlist(kdb.RecursiveShapeIterator(layout, top, []))
+
+    def drawn(name):
+        layer, datatype = LAYERS[name]
+        region = l2n.make_layer(layout.layer(layer, datatype), name)
+        if name in METALS:
+            pins = l2n.make_layer(layout.layer(layer, PIN_DATATYPE), name + "_pin")
+            region = region | pins
+            l2n.register(region, name + "_all")
+        return region
+
+    diff = drawn("diff")
+    poly = drawn("poly")
+    gate = poly & diff
+    source_drain = diff - poly
+    l2n.register(gate, "gate")
+    l2n.register(source_drain, "sd")
+    tap = drawn("tap")
+    licon = drawn("licon1")
+    l2n.connect(tap)
+    l2n.connect(tap, licon)
+    l2n.connect(gate, poly)
+    l2n.connect(poly)
+    l2n.connect(source_drain)
+    l2n.connect(poly, licon)
+    l2n.connect(source_drain, licon)
+    previous = None
+    metal_region = None
+    for name in METALS[:METALS.index(metal) + 1]:
+        region = drawn(name)
+        cut = licon if name == "li1" else drawn(CUT_BELOW[name])
+        if previous is not None:
+            l2n.connect(previous, cut)
+        l2n.connect(cut, region)
+        l2n.connect(region)
+        previous = region
+        metal_region = region
+    l2n.extract_netlist()
+
+    thickness = tech[metal]["thickness"]
+    limit = pwl_expression(tech[metal]["pwl"])
+    keep = 1.0 - margin / 100.0
+    expression = (
+        f"var g = area(gate); var d = area(sd); var t = area(tap); var side = perimeter * {thickness}; "
+        f"var limit = {limit} * {keep}; "
+        "var ratio = g > 0 ? side / g : 0; "
+        "skip(g <= 0 || t > 0 || ratio <= limit); "
+        "put('net', net.cluster_id); put('ratio', ratio); put('limit', limit); put('gate', g); "
+        "put('diff', d); put('side', side)"
+    )
+    # Every net with a gate, as one box each, for the count and the worst ratio
+    measure = expression.replace("skip(g <= 0 || t > 0 || ratio <= limit); ", "g > 0 && t == 0 ? copy(limit=1) : skip(true); ")
+    worst = (0.0, 0.0, pwl(tech[metal]["pwl"], 0.0))
+    gated = 0
+    for polygon in l2n.evaluate_nets(metal_region, {"gate": gate, "sd": source_drain, "tap": tap}, measure).each():
+        properties = polygon.properties()
+        gated += 1
+        if properties["ratio"] / properties["limit"] > worst[0]:
+            worst = (properties["ratio"] / properties["limit"], properties["ratio"], properties["limit"])
+    nets = {}
+    scale = kdb.ICplxTrans(layout.dbu / 0.001)
+    for polygon in l2n.evaluate_nets(metal_region, {"gate": gate, "sd": source_drain, "tap": tap}, expression).each():
+        properties = polygon.properties()
+        entry = nets.setdefault(properties.get("net"), {"properties": dict(properties), "box": kdb.DBox(),
+                                                        "polygons": []})
+        entry["box"] += polygon.bbox().to_dtype(layout.dbu)
+        entry["polygons"].append(str(kdb.Polygon(polygon).transformed(scale)))
+    misses = [(entry["properties"], (entry["box"].left, entry["box"].bottom, entry["box"].right,
+                                     entry["box"].top), entry["polygons"]) for entry in nets.values()]
+    return metal, gated, worst, misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -136,99 +218,40 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--margin", type=float, default=0.0,
                         help="percent of each limit to keep free (0: the limit itself)")
+    parser.add_argument("--jobs", type=int, default=6, help="layers extracted side by side")
     args = parser.parse_args()
 
     tech = read_tlef(args.tlef)
     layout = kdb.Layout()
     layout.read(args.gds)
-    top = layout.cell(args.top)
-    if top is None:
+    if layout.cell(args.top) is None:
         raise SystemExit(f"gds_antenna: no cell {args.top} in {args.gds}")
+    del layout
 
     report = open(args.report, "w")
     misses = []
     checked = {}
-    stats = {}
     miss_regions = {}
     started = time.time()
+    jobs = [(args.gds, args.top, metal, tech, args.margin) for metal in METALS]
+    with multiprocessing.get_context("fork").Pool(processes=args.jobs) as pool:
+        results = {}
+        for metal, gated, worst, layer_misses in pool.imap_unordered(check_layer, jobs):
+            results[metal] = (gated, worst, layer_misses)
+            print(f"gds_antenna: {metal} done ({time.time() - started:.0f} s)", flush=True)
     for metal in METALS:
-        l2n = kdb.LayoutToNetlist(kdb.RecursiveShapeIterator(layout, top, []))
-        l2n.threads = 4
-
-        def drawn(name):
-            layer, datatype = LAYERS[name]
-            region = l2n.make_layer(layout.layer(layer, datatype), name)
-            if name in METALS:
-                pins = l2n.make_layer(layout.layer(layer, PIN_DATATYPE), name + "_pin")
-                region = region | pins
-                l2n.register(region, name + "_all")
-            return region
-
-        diff = drawn("diff")
-        poly = drawn("poly")
-        gate = poly & diff
-        source_drain = diff - poly
-        l2n.register(gate, "gate")
-        l2n.register(source_drain, "sd")
-        licon = drawn("licon1")
-        l2n.connect(gate, poly)
-        l2n.connect(poly)
-        l2n.connect(source_drain)
-        l2n.connect(poly, licon)
-        l2n.connect(source_drain, licon)
-        below = licon
-        stack = METALS[:METALS.index(metal) + 1]
-        metal_region = None
-        for name in stack:
-            region = drawn(name)
-            cut = below if name == "li1" else drawn(CUT_BELOW[name])
-            if name != "li1":
-                l2n.connect(previous, cut)
-            l2n.connect(cut, region)
-            l2n.connect(region)
-            previous = region
-            metal_region = region
-        l2n.extract_netlist()
-
-        thickness = tech[metal]["thickness"]
-        limit = pwl_expression(tech[metal]["pwl"])
-        keep = 1.0 - args.margin / 100.0
-        expression = (
-            f"var g = area(gate); var d = area(sd); var side = perimeter * {thickness}; "
-            f"var limit = {limit} * {keep}; "
-            "var ratio = g > 0 ? side / g : 0; "
-            "skip(g <= 0 || ratio <= limit); "
-            "put('net', net.cluster_id); put('ratio', ratio); put('limit', limit); put('gate', g); put('diff', d); put('side', side)"
-        )
-        # Every net with a gate, as one box each, for the count and the worst ratio
-        measure = expression.replace("skip(g <= 0 || ratio <= limit); ", "g > 0 ? copy(limit=1) : skip(true); ")
-        worst = (0.0, 0.0, pwl(tech[metal]["pwl"], 0.0))
-        gated = 0
-        for polygon in l2n.evaluate_nets(metal_region, {"gate": gate, "sd": source_drain}, measure).each():
-            properties = polygon.properties()
-            gated += 1
-            if properties["ratio"] / properties["limit"] > worst[0]:
-                worst = (properties["ratio"] / properties["limit"], properties["ratio"], properties["limit"])
-        stats[metal] = (gated, worst)
-        result = l2n.evaluate_nets(metal_region, {"gate": gate, "sd": source_drain}, expression)
-        nets = {}
-        for polygon in result.each():
-            properties = polygon.properties()
-            key = properties.get("net")
-            entry = nets.setdefault(key, {"properties": properties, "box": kdb.DBox(), "region": kdb.Region()})
-            entry["box"] += polygon.bbox().to_dtype(layout.dbu)
-            entry["region"].insert(kdb.Polygon(polygon).transformed(kdb.ICplxTrans(layout.dbu / 0.001)))
-        for entry in nets.values():
-            properties = entry["properties"]
-            miss_regions[len(misses)] = entry["region"]
-            misses.append((metal, properties, entry["box"]))
-        checked[metal] = len(nets)
-        gated, worst = stats[metal]
+        gated, worst, layer_misses = results[metal]
         if gated == 0 and metal == "li1":
             raise RuntimeError("no net joins a gate on li1: the layers were not read")
+        for properties, box, polygons in layer_misses:
+            region = kdb.Region()
+            for text in polygons:
+                region.insert(kdb.Polygon.from_s(text))
+            miss_regions[len(misses)] = region
+            misses.append((metal, properties, kdb.DBox(*box)))
+        checked[metal] = len(layer_misses)
         line = (f"gds_antenna: {metal}: {gated} nets with a gate, worst ratio {worst[1]:.0f} against "
-                f"{worst[2]:.0f} ({100 * worst[0]:.0f}% of its limit), {len(nets)} over the limit "
-                f"({time.time() - started:.0f} s)")
+                f"{worst[2]:.0f} ({100 * worst[0]:.0f}% of its limit), {len(layer_misses)} over the limit")
         print(line, flush=True)
         report.write(line + "\n")
 

@@ -57,6 +57,9 @@ export PLACE_DENSITY = 0.52
 # detoured net instead of six at global route.
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.60
 export POST_DETAIL_PLACE_TCL = $(EVB_COMMON_FLOW)/placed_report.tcl
+# Port buffers stand beside their pins, so that the metal of a net across the band's edge
+# lies at the top, where its antenna check sees it (see the script).
+export POST_GLOBAL_PLACE_TCL = $(EVB_BAND_FLOW)/global_place.tcl
 
 # SPARE CELLS
 # Budget-bound: 32 squares of 130 um hold the band's registers, so 416 spare cells (1.3% of

@@ -21,6 +21,7 @@ BAND_SYNTH_INPUTS := designs/evb_band.json $(BAND_RTL) $(BAND_SETTINGS)
 BAND_FLOORPLAN_INPUTS := $(BAND_SETTINGS) $(BAND_SDC) flow/evb_band/io.tcl flow/evb_band/floorplan.tcl \
   flow/evb_band/pdn.tcl flow/common/scan_swap.tcl
 BAND_PLACE_INPUTS := $(BAND_SETTINGS) flow/common/scan_stitch.tcl flow/common/port_buffers.tcl \
+  flow/common/port_buffers_at_pins.tcl flow/evb_band/global_place.tcl \
   flow/common/tie_padding.tcl flow/common/placed_report.tcl flow/common/spare_cells.tcl
 BAND_CTS_INPUTS := $(BAND_SETTINGS) $(BAND_SDC) flow/evb_band/after_place.mk flow/common/post_cts.tcl \
   flow/common/clock_mux_root.tcl flow/common/clock_split.tcl flow/common/clock_skew.tcl flow/common/tie_padding.tcl
