@@ -636,13 +636,19 @@ obstruction over every band.
 Every signal pin of the band but the clocks has its port buffer (a buf_2) beside it:
 after global placement each one moves to its pin and is legalized there. A net that
 crosses the band's edge so has only a few micrometres of metal inside the band, and its
-antenna ratio is decided at the level above, where the router and check_antennas see
-its metal. The band's LEF gives each input the gate area of its buffer, and each output
-the diffusion area of its driver only where the net inside stays on the pin's layer or
-below it, since a driver counts only from the metal that joins it. An input with no gate
-figure would get 0.06 um2, the gate area that the SRAM LEF copies give each input pin.
-The GDS antenna check reads the whole GDS, the metal and gates inside the bands and
-SRAMs included, which check_antennas cannot see.
+antenna ratio is decided at the level above. The band's LEF gives each input the gate
+area of its buffer, and each output the diffusion area of its driver only where the net
+inside stays on the pin's layer or below it, since a driver counts only from the metal
+that joins it. An input with no gate figure would get 0.06 um2, the gate area that the
+SRAM LEF copies give each input pin. The LEF also gives, layer by layer, the side area of
+the metal behind each pin (ANTENNAPARTIALMETALSIDEAREA): the pin's shapes and the wire
+to its buffer, up to 38.6 um2 on met3. check_antennas does not read that figure, so a top
+net that it passes near its limit can still be over it with the band's metal. After the
+repair on the routed top, a session of its own adds the metal behind the band pins to
+each ratio that check_antennas reports, from the pin's layer up, and gives a gate over
+the limit an antenna diode, after which the flow's own antenna repair follows the
+rerouted net. The GDS antenna check reads the whole GDS, the metal and gates inside the
+bands and SRAMs included, which check_antennas cannot see.
 
 The south channel carries at most 28 nets along its length (at band 1) on met3,
 against about 60 usable tracks of the 80 that 54.4 um gives.

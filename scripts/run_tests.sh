@@ -67,12 +67,13 @@ step supply_feeds make supply-feeds-check
 step floorplan_bad_inputs make check-floorplan-test
 step feeds_bad_input make own-case-feeds
 step gds_antenna_bad_input make gds-antenna-test
+step pin_antennas_bad_input make pin-antennas-test
 
 wait $function_jobs
 
 # COUNT
 # Every step named above must have left a verdict, so a step that died unseen fails.
-expected="model_test race_tests flag_samplers band_function top_function eco1_sources eco1_flag_samplers eco1_function band_place band_floorplan band_early top_place top_floorplan top_early supply_feeds floorplan_bad_inputs feeds_bad_input gds_antenna_bad_input"
+expected="model_test race_tests flag_samplers band_function top_function eco1_sources eco1_flag_samplers eco1_function band_place band_floorplan band_early top_place top_floorplan top_early supply_feeds floorplan_bad_inputs feeds_bad_input gds_antenna_bad_input pin_antennas_bad_input"
 passed=0
 failed=0
 failures=()

@@ -131,7 +131,7 @@ GDS_ANTENNA_LEFS := $(GDS_ANTENNA_TLEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky1
   build/evb_top/band_views/evb_band.lef build/evb_top/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 GDS_ANTENNA = $(PYTHON_EXE) scripts/gds_antenna.py --tlef $(GDS_ANTENNA_TLEF) $(addprefix --lef ,$(GDS_ANTENNA_LEFS))
 
-.PHONY: gds-antenna gds-antenna-eco1 gds-antenna-test
+.PHONY: gds-antenna gds-antenna-eco1 gds-antenna-test pin-antennas-test
 
 gds-antenna:
 	@mkdir -p $(OWN_BUILD)
@@ -159,4 +159,26 @@ gds-antenna-test:
 	  echo "PASS gds-antenna-test: $$(grep -m1 '^GDS ANTENNA FAIL' $$log)"; \
 	else \
 	  cat $$log; echo "FAIL gds-antenna-test: the check did not fail as expected (exit $$status)"; exit 1; \
+	fi
+
+# The check of metal behind macro pins (flow/common/pin_antennas.tcl), which the top's
+# repair on the routed database runs, on its bad input (scripts/pin_antenna_case.py): the
+# routed top's net that check_antennas passed and the GDS check did not, twice.
+# check_antennas alone must pass both; with the metal behind the pins the net hit must
+# fail on met3 at 2890 against 2778, and the net clear, whose large metal lies below its
+# pin's layer, pass.
+PIN_CASE_RUNS := $(OWN_CASE_RUNS)/pin_antennas
+pin-antennas-test:
+	@mkdir -p $(PIN_CASE_RUNS)
+	python3 scripts/pin_antenna_case.py $(PIN_CASE_RUNS)
+	@log=$(PIN_CASE_RUNS)/pin_antennas.log; \
+	env PIN_CASE_DIR=$(PIN_CASE_RUNS) TECH_LEF=$(GDS_ANTENNA_TLEF) \
+	  SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef ADDITIONAL_LEFS=$(PIN_CASE_RUNS)/pin_macro.lef \
+	  timeout 600 openroad -no_init -exit scripts/pin_antenna_case.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^case: check_antennas alone: 0 nets over the limit' $$log \
+	   && [ $$(grep -c '^case: OVER hit at flop_hit/D on met3: 2890 against 2778$$' $$log) -eq 1 ] \
+	   && [ $$(grep -c '^case: OVER' $$log) -eq 1 ] && grep -q '^case: clear within' $$log; then \
+	  echo "PASS pin-antennas-test: $$(grep '^case: OVER' $$log)"; \
+	else \
+	  tail -20 $$log; echo "FAIL pin-antennas-test: the check did not judge the case as expected (exit $$status)"; exit 1; \
 	fi

@@ -44,7 +44,8 @@ eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
 
 # ECO ON THE ROUTED BASE
 $(ECO1_STAMPS)/route.sha: $(TOP_STAMPS)/final.done
-	$(call eco1_stamp,$@,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO1_DIR)/eco.tcl $(TOP_ROUTE_CONFIG))
+	$(call eco1_stamp,$@,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO1_DIR)/eco.tcl \
+	  flow/common/pin_antennas.tcl $(TOP_ROUTE_CONFIG))
 
 $(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/route.sha
 	mkdir -p $(ECO1_RESULTS)

@@ -253,6 +253,22 @@ if {[llength $antenna]} {
   error "eco1: antenna findings remain on $antenna"
 }
 
+# The rerouted nets again, with the metal behind macro pins that check_antennas does not
+# count (flow/common/pin_antennas.tcl). No diode may be added here, so a finding stops
+# the ECO.
+source $::env(EVB_COMMON_FLOW)/pin_antennas.tcl
+set pin_nets {}
+foreach net [pin_antenna_nets] {
+  if {[dict exists $reroute [$net getName]]} {
+    lappend pin_nets $net
+  }
+}
+lassign [pin_antenna_findings $pin_nets] pin_over pin_worst
+puts "eco1: [llength $pin_nets] rerouted nets on macro pins with metal behind them, [dict size $pin_over] over the limit"
+if {[dict size $pin_over]} {
+  error "eco1: antenna findings with the metal behind macro pins on [dict keys $pin_over]"
+}
+
 if {[dict size $before_cells] != [llength [$block getInsts]]} {
   error "eco1: the antenna repair added cells"
 }

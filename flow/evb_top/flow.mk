@@ -126,7 +126,8 @@ TOP_CTS_INPUTS = $(TOP_CTS_CONFIG) $(TOP_COMMON)/post_cts.tcl $(TOP_COMMON)/tie_
   $(TOP_COMMON)/clock_split.tcl $(EVB_ROOT)/constraints/evb_top_shift.sdc
 TOP_GRT_INPUTS = $(TOP_ROUTE_CONFIG) $(addprefix $(TOP_FLOW)/, global_route_setup.tcl hit_buffers.tcl tie_merge.tcl global_route_finish.tcl)
 TOP_ROUTE_INPUTS = $(TOP_ROUTE_CONFIG)
-TOP_ECO_INPUTS = $(TOP_ROUTE_CONFIG) $(EVB_ROOT)/flow/common/eco.tcl
+TOP_ECO_INPUTS = $(TOP_ROUTE_CONFIG) $(EVB_ROOT)/flow/common/eco.tcl $(EVB_ROOT)/flow/common/pin_antennas.tcl \
+  $(TOP_FLOW)/pin_antenna_eco.tcl
 TOP_FINAL_INPUTS = $(TOP_ROUTE_CONFIG) $(wildcard $(TOP_BAND_VIEW_DIR)/evb_band.gds)
 
 $(eval $(call top_stage_sum,synth,TOP_SYNTH_INPUTS))
@@ -179,6 +180,8 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum $(TOP_STAMPS)/grt.done
 # Extraction and repair in two sessions, as for the band (flow/common/eco.tcl). The diodes
 # that detailed routing adds after the global-route repair can take a long net over its
 # limit: one SRAM din0 net of top route run 14 carried 110 of them and 1.74 ns of slew.
+# A third session repairs antennas with the metal behind the band pins counted
+# (pin_antenna_eco.tcl).
 TOP_ECO = $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(EVB_ROOT)/flow/common/eco.tcl EVB_ECO_SLEW_MARGIN=20 EVB_ECO_CAP_MARGIN=20 \
   EVB_ECO_STATIC_PORTS="test_mode 0"
 TOP_LOGS := $(TOP_WORK)/logs/sky130hd/evb_top/base
@@ -192,6 +195,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sum $(TOP_STAMPS)/route.done
 	done
 	! grep -E '^(\[ERROR|Error)' $(TOP_LOGS)/5_4_eco_extract.log $(TOP_LOGS)/5_4_eco.log
 	test -s $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(TOP_FLOW)/pin_antenna_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_pin_antennas
+	! grep -E '^(\[ERROR|Error)' $(TOP_LOGS)/5_4_eco_pin_antennas.log
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum $(TOP_STAMPS)/eco.done
