@@ -34,10 +34,11 @@ command -v tclsh >/dev/null || fail "inputs: tclsh is missing"
 [ -n "${FLOW_HOME:-}" ] || fail "inputs: FLOW_HOME is not set"
 cell_libs=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/lib
 cell_lef=${FLOW_HOME:-}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+tech_lef=${FLOW_HOME:-}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 inputs="$top_results/6_final.odb $top_results/6_final.gds $top_results/6_final.v $top_results/1_2_yosys.v
   $band_results/6_final.odb $band_results/6_final.v $band_results/1_2_yosys.v
-  $band_views/evb_band.lef $band_views/evb_band.gds $sram_lib $cell_lef
+  $band_views/evb_band.lef $band_views/evb_band.gds $sram_lib $cell_lef $tech_lef
   $top_signoff/report.json $band_signoff/report.json $top_signoff/layout/final.odb $band_signoff/layout/final.odb"
 for corner in $corners; do
   inputs+=" $top_signoff/parasitics/$corner.spef $band_signoff/parasitics/$corner.spef"
@@ -270,7 +271,7 @@ session() {
 for corner in $corners; do
   session "$corner" handoff_port_slews.tcl "port_slews_$corner.log"
   if [ "$corner" = ss_100C_1v60 ]; then
-    session "$corner" handoff_view.tcl "view_$corner.log" HANDOFF_LEF="$out/evb_top/evb_top.lef" HANDOFF_CELL_LEF="$cell_lef"
+    session "$corner" handoff_view.tcl "view_$corner.log" HANDOFF_LEF="$out/evb_top/evb_top.lef" HANDOFF_CELL_LEF="$cell_lef" HANDOFF_TECH_LEF="$tech_lef"
   else
     session "$corner" handoff_view.tcl "view_$corner.log"
   fi

@@ -39,4 +39,5 @@ set lef_path $::env(HANDOFF_LEF)
 write_abstract_lef -bloat_occupied_layers $lef_path
 
 set cell_lef $::env(HANDOFF_CELL_LEF)
+set tech_lef $::env(HANDOFF_TECH_LEF)
 source flow/common/lef_antenna.tcl
