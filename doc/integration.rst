@@ -33,6 +33,15 @@ there lists every file with its level, corner, mode, commit and the run that mad
    * - SDCs of both levels and modes
      - written by the timer from the sign-off constraints on the routed layouts
 
+Both LEF abstracts carry antenna figures on their signal pins: the gate and diffusion
+areas of the cells on each pin's net inside (a diffusion only where the net inside stays
+on the pin's layer or below it, since a driver counts only from the metal that joins it),
+and, layer by layer, the side area of the metal behind the pin
+(ANTENNAPARTIALMETALSIDEAREA). The top's ``scan_out[11]``, for one, has 651 um2 of met1
+behind it and no diffusion, since its net inside rises above the pin's layer. OpenROAD's
+``check_antennas`` reads the areas but not the side areas; a chip whose antenna check
+ignores them should check the merged GDS, as ``make gds-antenna`` does for the top.
+
 Every Liberty view is written in a session of its own with one corner loaded, so the
 fast view carries the fast clock-to-output. The model writer leaves out timing derates,
 so a second session per corner raises each setup and hold value to the check with the
@@ -46,8 +55,9 @@ largest slews that the release 1.2.1 top gave each band clock pin over the four 
 (0.185 ns at ``clk`` and 0.383 ns at ``ring_clk``, rising, at ss, read by
 scripts/band_pin_slews.tcl). ``make handoff-check`` times the top view in a chip-level
 session with the port budgets below and compares each port group with flat timing of the
-same corner, to 20 ps in both directions. In the release 1.2.2 run every group agrees
-within 8 ps at ss, tt and ff, and the band views alone within 3 ps.
+same corner, to 20 ps in both directions. On the current layouts (runs/antennas.rst)
+every group agrees within 11 ps at ss, tt and ff, the farthest the ring inputs' setup at
+ss, and the band views alone within 6 ps.
 The check first reads the four handed-over SDCs with nothing but SDC commands defined.
 It fails on a file that sources another file, reads a Tcl or environment variable, calls
 any other command, or has an exception or case analysis without a comment right above

@@ -709,3 +709,43 @@ Records of the runs named in the last column stand beside this table.
      - 0
      - 120,308
      - release_1_2_2
+   * - band
+     - port buffers beside their pins, LEF diffusion only where it joins at the pin's layer (commit 9d67e4b): SIGNOFF PASS
+     - sign-off
+     - +0.268
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 265,675
+     - antennas
+   * - top
+     - on the views of that band (commit 9d67e4b): SIGNOFF PASS; GDS antenna check FAIL on one net, ``result_chain[821]`` at 2,870 against 2,778 on met3, on both tops
+     - sign-off
+     - +0.489
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 121,674
+     - antennas
+   * - top
+     - band LEF with side areas behind its pins and the pin metal session after the repair on the routed top (commit 197eb78): SIGNOFF PASS; GDS antenna check PASS, met3 at 99% of its limit; flat timing, scan shift, four-state, targets, supply feeds PASS
+     - sign-off
+     - +0.488
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 121,692
+     - antennas
+   * - top
+     - that top, ECO 1: SIGNOFF PASS, 18 nets rerouted; GDS antenna check PASS; flat timing, scan shift, four-state, targets PASS
+     - sign-off
+     - +0.489
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 121,692
+     - antennas
